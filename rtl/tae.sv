@@ -286,7 +286,8 @@ module tae #(
   ) u_regs (
     .clk_reg           (clk_reg),
     .reg_rst           (reg_rst),
-    .core_rst          (core_rst_axi),
+    .core_rst          (core_rst),
+    .core_rst_ready    (core_rst_axi),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

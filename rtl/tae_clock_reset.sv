@@ -37,7 +37,8 @@ module tae_clock_reset (
 
   // The AXI ready outputs are gated by the core reset combinationally,
   // and that path has only the 221 ps left by the 890 ps output budget.
-  // A copy of its own lets it sit beside the north pins.
+  // A copy of its own, which drives those three gates alone, lets it sit
+  // beside the north pins.
   (* keep *)
   always_ff @(posedge clk)
     core_rst_axi <= ~core_rst_sync_n;

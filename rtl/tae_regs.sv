@@ -9,6 +9,7 @@ module tae_regs #(
   input  logic          clk_reg,
   input  logic          reg_rst,
   input  logic          core_rst,
+  input  logic          core_rst_ready,
   input  logic [11:0]   s_axi_awaddr,
   input  logic          s_axi_awvalid,
   output logic          s_axi_awready,
@@ -97,8 +98,8 @@ module tae_regs #(
   logic        b_error;
   logic        commit_wait;
 
-  assign s_axi_awready = ~aw_held & ~reg_rst & ~core_rst;
-  assign s_axi_wready  = ~w_held & ~reg_rst & ~core_rst;
+  assign s_axi_awready = ~aw_held & ~reg_rst & ~core_rst_ready;
+  assign s_axi_wready  = ~w_held & ~reg_rst & ~core_rst_ready;
   assign s_axi_bvalid  = b_pending & ~reg_rst;
   assign s_axi_bresp   = {b_error, 1'b0};
 
@@ -249,7 +250,7 @@ module tae_regs #(
   logic        r_error;
   logic [31:0] r_data;
 
-  assign s_axi_arready = ~ar_held & ~reg_rst & ~core_rst;
+  assign s_axi_arready = ~ar_held & ~reg_rst & ~core_rst_ready;
   assign s_axi_rvalid  = r_pending & ~reg_rst;
   assign s_axi_rresp   = {r_error, 1'b0};
   assign s_axi_rdata   = r_data;
