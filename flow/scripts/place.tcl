@@ -112,17 +112,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [net_of [$flop findITerm QN]]
   }
 
-  # The RTL drives scan_out low. The port moves to the last flip-flop's
-  # output, and its tie cell goes.
+  # The RTL drives scan_out low through a tie cell and a buffer. The port
+  # moves to the last flip-flop's output, and the cells that drove it go
+  # with their nets, which keep the port's name and would otherwise be
+  # written out as a second driver of the port.
   set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0
+         && [llength [$old_net getITerms]] == 1} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-    }
+    set input  [$driver findITerm A]
+    set next   [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net [expr {$next ne "NULL" && [llength [$next getITerms]] == 1 ? $next : "NULL"}]
+  }
+  if {[$block findNet "scan_out\[$chain\]"] ni [list NULL [$scan_out getNet]]} {
+    utl::error FLW 605 "A net named scan_out\[$chain\] is left that the port is not on."
   }
   utl::report "Scan chain $chain: $length flip-flops in $strips strips."
 }
