@@ -7,7 +7,6 @@
 # SDC read on top of the first would keep the first one's exceptions.
 set mode     $::env(TAE_MODE)
 set database $::env(TAE_DB)
-set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_db $database
 
@@ -15,51 +14,10 @@ read_db $database
 # Libraries
 # ------------------------------------------------------------------
 
-# Only the threshold flavours that the database uses are read
-set flavours {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> tag]} {
-    dict set flavours $tag 1
-  }
-}
-
-# A clock gate held open by scan_en passes no rising edge in OpenSTA,
-# because the condition on its falling-only arc disables the default arc.
-# The sequential views are read from a copy without that condition, so
-# shift mode times the registers behind the gates.
-set views [file join [file dirname $database] liberty]
-file mkdir $views
-proc open_gate_view {path} {
-  global views
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-  set copy [file join $views [file tail $path]]
-  set handle [open $copy w]
-  puts -nonewline $handle $text
-  close $handle
-  return $copy
-}
-
 # Slow corner for setup, fast corner for hold
-suppress_message STA 1212
-define_corners slow fast
-foreach {corner kit} {slow SS fast FF} {
-  foreach tag [dict keys $flavours] {
-    set library $platform/lib/NLDM/asap7sc7p5t_%s_${tag}VT_${kit}_nldm_%s
-    foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
-      read_liberty -corner $corner [format $library $group $date]
-    }
-    read_liberty -corner $corner [open_gate_view [format $library SEQ 220123.lib]]
-  }
-  foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
-}
-
-source $platform/setRC.tcl
-estimate_parasitics -placement
+source [file join [file dirname [info script]] views.tcl]
+read_cell_views {SS FF} [file join [file dirname $database] liberty]
+read_parasitics ""
 
 # ------------------------------------------------------------------
 # Constraints
