@@ -99,7 +99,10 @@ Event                      Timing
 
 While both resets are held, ``clk_reg`` stops. The register domain then
 leaves reset on the third register edge after both resets have been
-released. While both domains are in reset, both FIFO pointers, the drop count
+released. Until the first register edge after such a stop, the core
+takes no command from the register domain, because the register
+domain's command registers keep their previous contents (at power-up,
+any value) while ``clk_reg`` is stopped. While both domains are in reset, both FIFO pointers, the drop count
 and its flags clear, so the FIFO leaves reset empty with no drops
 reported.
 

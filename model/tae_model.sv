@@ -77,8 +77,12 @@ package tae_model_pkg;
     return 4096 + 530 * (engines - west_engines(engines)) + 832;
   endfunction
 
+  // The image functions that the bench calls carry no_inline_task, because
+  // the simulator otherwise copies them into every call in its run tasks.
+
   // Program with every engine idle and every predicate always true
   function automatic program_t empty_program();
+    /* verilator no_inline_task */
     program_t setup;
     for (int e = 0; e < MAX_ENGINES; e++) begin
       for (int i = 0; i < 32; i++) begin
@@ -101,6 +105,7 @@ package tae_model_pkg;
   endfunction
 
   function automatic image_t encode_program(program_t setup, int engines);
+    /* verilator no_inline_task */
     image_t image = '0;
     for (int e = 0; e < engines; e++) begin
       int base = engine_base(e, engines);
@@ -151,6 +156,7 @@ package tae_model_pkg;
   endfunction
 
   function automatic image_t used_bits(int engines);
+    /* verilator no_inline_task */
     image_t used = '0;
     for (int e = 0; e < engines; e++)
       used[engine_base(e, engines) +: 530] = '1;
@@ -214,6 +220,7 @@ package tae_model_pkg;
     bit         rst_low_seen;
     bit         reg_rst_n;
     bit         reg_rst_low_seen;
+    bit         test_mode;
     bit         register_edge;
     bit [11:0]  awaddr;
     bit         awvalid;
@@ -292,7 +299,8 @@ package tae_model_pkg;
     string  run_name;
     bit     trace;
 
-    // Reset synchronizers and reset copies
+    // Reset synchronizers and reset copies. With test_mode high the pins
+    // pass the synchronizers, and only the reset copy register remains.
     bit core_sync1;
     bit core_sync2;
     bit core_rst;
@@ -522,11 +530,11 @@ package tae_model_pkg;
         reg_sync1 = 1'b0;
         reg_sync2 = 1'b0;
       end
-      core_rst   = !core_sync2;
+      core_rst   = pins.test_mode ? !pins.rst_n : !core_sync2;
       core_sync2 = core_sync1;
       core_sync1 = pins.rst_n;
       if (pins.register_edge) begin
-        reg_rst   = !reg_sync2;
+        reg_rst   = pins.test_mode ? !pins.reg_rst_n : !reg_sync2;
         reg_sync2 = reg_sync1;
         reg_sync1 = pins.reg_rst_n;
       end

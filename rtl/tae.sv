@@ -50,6 +50,7 @@ module tae #(
   logic                   clk_reg;
   logic                   core_rst;
   logic                   core_rst_axi;
+  logic                   command_hold;
   logic                   reg_rst;
   logic                   phase;
 
@@ -123,7 +124,8 @@ module tae #(
     .core_rst_axi (core_rst_axi),
     .reg_rst      (reg_rst),
     .phase        (phase),
-    .phase_out    (s_axi_phase)
+    .phase_out    (s_axi_phase),
+    .command_hold (command_hold)
   );
 
   // ----------------------------------------------------------------
@@ -207,10 +209,10 @@ module tae #(
     .chan_q       (chan_q),
     .load_en      (load_en),
     .load_data    (load_data),
-    .hist_rd_req  (hist_rd_req),
+    .hist_rd_req  (hist_rd_req & ~command_hold),
     .hist_rd_addr (hist_rd_addr),
     .hist_rd_word (hist_rd_word),
-    .unfreeze     (unfreeze),
+    .unfreeze     (unfreeze & ~command_hold),
     .s4_index     (s4_index),
     .freeze_start (freeze_start),
     .wr_index     (wr_index),
@@ -232,9 +234,9 @@ module tae #(
     .rst               (core_rst),
     .phase             (phase),
     .scan_en           (scan_en),
-    .load_cmd          (load_cmd),
+    .load_cmd          (load_cmd & ~command_hold),
     .load_cmd_scenario (load_cmd_scenario),
-    .commit_cmd        (commit_cmd),
+    .commit_cmd        (commit_cmd & ~command_hold),
     .commit_macro      (commit_macro),
     .commit_row        (commit_row),
     .stage_data        (stage_data),

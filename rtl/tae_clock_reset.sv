@@ -14,7 +14,8 @@ module tae_clock_reset (
   output logic core_rst_axi,
   output logic reg_rst,
   output logic phase,
-  output logic phase_out
+  output logic phase_out,
+  output logic command_hold
 );
 
   logic div_q;
@@ -56,6 +57,13 @@ module tae_clock_reset (
 
   always_ff @(posedge clk)
     div_q <= div_d;
+
+  // While the divider is stopped, the register domain's command registers
+  // keep what they held before, at power-up any value. The core takes no
+  // command until the first register edge after the stop, at which the
+  // register reset clears them.
+  always_ff @(posedge clk)
+    command_hold <= (core_rst & reg_rst) | (command_hold & ~div_q);
 
   // s_axi_phase has its own copy of the divider, placed by the north
   // pins, for the same 221 ps output path

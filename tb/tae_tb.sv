@@ -14,8 +14,8 @@ module tae_tb;
 
   real  period_ns;
   logic clk       = 1'b0;
-  logic rst_n     = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n     = 1'b1;
+  logic reg_rst_n = 1'b1;
 
   logic [255:0] probe_data    = '0;
   logic         probe_valid   = 1'b0;
@@ -175,6 +175,7 @@ module tae_tb;
         pins.rst_low_seen     = rst_low_seen;
         pins.reg_rst_n        = reg_rst_at_edge;
         pins.reg_rst_low_seen = reg_rst_low_seen;
+        pins.test_mode        = test_mode;
         pins.register_edge    = register_edge;
         pins.awaddr           = s_axi_awaddr;
         pins.awvalid          = s_axi_awvalid;
@@ -242,6 +243,7 @@ module tae_tb;
   bit [47:0]  time_base     = 48'h0001_2000_0000;
 
   function automatic bit [255:0] random_word();
+    /* verilator no_inline_task */
     bit [255:0] w;
     for (int i = 0; i < 8; i++)
       w[32 * i +: 32] = $urandom;
@@ -250,6 +252,7 @@ module tae_tb;
 
   // A random word with field 0 (bytes 0 to 3) set to a tag
   function automatic bit [255:0] tag_word(bit [31:0] tag);
+    /* verilator no_inline_task */
     bit [255:0] w = random_word();
     w[31:0] = tag;
     return w;
@@ -317,9 +320,9 @@ module tae_tb;
     repeat (count) wait_register_tick();
   endtask
 
-  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobes,
-                           output bit [1:0] resp, input int data_lag = 0, input int address_lag = 0,
-                           input int response_lag = 0, input bit start_now = 1'b0);
+  task automatic drive_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobes,
+                             output bit [1:0] resp, input int data_lag, input int address_lag,
+                             input int response_lag, input bit start_now);
     int k = 0;
     bit aw_ok = 1'b0;
     bit w_ok = 1'b0;
@@ -386,8 +389,8 @@ module tae_tb;
     end
   endtask
 
-  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] resp,
-                          input int response_lag = 0, input bit start_now = 1'b0);
+  task automatic drive_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] resp,
+                            input int response_lag, input bit start_now);
     int k = 0;
     resp = 2'b11;
     data = '0;
@@ -438,6 +441,74 @@ module tae_tb;
     end
   endtask
 
+  // Each channel pair has one process of its own, so the handshake code is
+  // built once and not inlined at every call. A caller that starts on a
+  // register tick is served in the same time step.
+  typedef struct {
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0]  strobes;
+    int        data_lag;
+    int        address_lag;
+    int        response_lag;
+    bit        start_now;
+  } request_t;
+
+  request_t  write_request;
+  request_t  read_request;
+  bit [1:0]  write_result;
+  bit [1:0]  read_result;
+  bit [31:0] read_value;
+  bit        write_owned = 1'b0;
+  bit        read_owned  = 1'b0;
+  bit        write_go    = 1'b0;
+  bit        read_go     = 1'b0;
+
+  initial begin : write_channel
+    forever begin
+      wait (write_go);
+      drive_write(write_request.address, write_request.data, write_request.strobes, write_result,
+                  write_request.data_lag, write_request.address_lag, write_request.response_lag,
+                  write_request.start_now);
+      write_go = 1'b0;
+    end
+  end
+
+  initial begin : read_channel
+    forever begin
+      wait (read_go);
+      drive_read(read_request.address, read_value, read_result, read_request.response_lag,
+                 read_request.start_now);
+      read_go = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobes,
+                           output bit [1:0] resp, input int data_lag = 0, input int address_lag = 0,
+                           input int response_lag = 0, input bit start_now = 1'b0);
+    wait (!write_owned);
+    write_owned   = 1'b1;
+    write_request = '{address: address, data: data, strobes: strobes, data_lag: data_lag,
+                      address_lag: address_lag, response_lag: response_lag, start_now: start_now};
+    write_go      = 1'b1;
+    wait (!write_go);
+    resp        = write_result;
+    write_owned = 1'b0;
+  endtask
+
+  task automatic axi_read(input bit [11:0] address, output bit [31:0] data, output bit [1:0] resp,
+                          input int response_lag = 0, input bit start_now = 1'b0);
+    wait (!read_owned);
+    read_owned   = 1'b1;
+    read_request = '{address: address, data: 32'h0, strobes: 4'h0, data_lag: 0, address_lag: 0,
+                     response_lag: response_lag, start_now: start_now};
+    read_go      = 1'b1;
+    wait (!read_go);
+    data       = read_value;
+    resp       = read_result;
+    read_owned = 1'b0;
+  endtask
+
   bit trace = 1'b0;
 
   task automatic write_register(input bit [11:0] address, input bit [31:0] data,
@@ -463,6 +534,10 @@ module tae_tb;
   // ----------------------------------------------------------------
   // Programs
   // ----------------------------------------------------------------
+
+  // Functions that only compute carry no_inline_task, because Verilator
+  // otherwise copies them into every call inside the run tasks, and the
+  // bench then takes many minutes to compile.
 
   function automatic predicate_entry_t field_equal(int offset, bit [31:0] mask, bit [31:0] value,
                                                    bit invert = 1'b0);
@@ -494,12 +569,14 @@ module tae_tb;
                                     input bit start = 1'b0, input bit pred_en = 1'b0,
                                     input bit self_en = 1'b0, input int jump = -1,
                                     input bit accept = 1'b0, input bit fail = 1'b0);
+    /* verilator no_inline_task */
     setup.engines[e].states[i] = '{psel: 4'(psel), jump: 5'(jump < 0 ? i : jump), pred_en: pred_en,
                                    self_en: self_en, start: start, accept: accept, fail: fail};
   endfunction
 
   function automatic void set_counter(ref program_t setup, input int e, input int c, input int bound,
                                       input int min, input int max, input int exit_pred);
+    /* verilator no_inline_task */
     setup.engines[e].counters[c] = '{bound: 5'(bound), min: 12'(min), max: 12'(max),
                                      exit_pred: 4'(exit_pred)};
   endfunction
@@ -575,8 +652,12 @@ module tae_tb;
     return longint'((record >> low) & ((128'h1 << width) - 1));
   endfunction
 
-  // Bring both domains out of the power-up reset
+  // Bring both domains out of the power-up reset. The pins fall after time 0
+  // and before the first clock edge, so that the synchronizers see a falling
+  // edge and clear whatever state the simulator started them in, because the
+  // register clock may not run before its reset has acted.
   task automatic power_up();
+    #(period_ns * 0.3);
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
     wait_ticks(8);
@@ -598,6 +679,7 @@ module tae_tb;
 
   // Every engine inert and every predicate always true
   function automatic program_t blank_program();
+    /* verilator no_inline_task */
     program_t setup = empty_program();
     for (int e = 0; e < MAX_ENGINES; e++)
       for (int i = 0; i < 32; i++)
@@ -607,6 +689,7 @@ module tae_tb;
 
   // Jump fields of a used engine point at their own state, which means no jump
   function automatic void use_engine(ref program_t setup, input int e);
+    /* verilator no_inline_task */
     for (int i = 0; i < 32; i++)
       setup.engines[e].states[i].jump = 5'(i);
   endfunction
@@ -654,6 +737,7 @@ module tae_tb;
   localparam int MARKER = ENGINES - 1;
 
   function automatic program_t workload_program();
+    /* verilator no_inline_task */
     program_t p = blank_program();
     p.predicates[0]  = field_equal(0, 32'h1, 32'h1);
     p.predicates[1]  = field_equal(4, 32'h3, 32'h0);
@@ -848,7 +932,7 @@ module tae_tb;
     int         latency_max;
     bit [1:0]   resp;
 
-    cycle_limit = 50000;
+    cycle_limit = 70000;
     power_up();
 
     // Nothing loaded and event loads disabled after reset
@@ -1076,7 +1160,7 @@ module tae_tb;
       bench_fail("scenario written under continuous loads does not accept its tag");
 
     // Random programs written and loaded one after the other
-    random_phases(4, 3000);
+    random_phases(0, 12, 1200);
   endtask
 
   task automatic wait_until_tick(longint edge_number);
@@ -1125,7 +1209,7 @@ module tae_tb;
     int         freeze_at;
     int         entry;
 
-    cycle_limit = 24000;
+    cycle_limit = 60000;
     power_up();
     p = blank_program();
     p.predicates[0] = tag_equal(32'hF1EE_0001);
@@ -1234,6 +1318,10 @@ module tae_tb;
 
     valid_percent = 0;
     collect_records(records);
+    end_freeze();
+
+    // Random programs, whose freezes start at random channels and lengths
+    random_phases(36, 12, 1200);
   endtask
 
   // ----------------------------------------------------------------
@@ -1242,6 +1330,7 @@ module tae_tb;
 
   // Accepts in field 0 and failures in bytes 4 to 7, each behind a 24-bit tag
   function automatic bit [255:0] event_word(bit [7:0] accepts, bit [7:0] fails);
+    /* verilator no_inline_task */
     bit [255:0] w = random_word();
     if (accepts != 0)
       w[31:0] = {24'hFA5701, accepts};
@@ -1251,6 +1340,7 @@ module tae_tb;
   endfunction
 
   function automatic program_t event_program();
+    /* verilator no_inline_task */
     program_t p = blank_program();
     for (int e = 0; e < 8; e++) begin
       p.predicates[e]     = field_equal(0, 32'hFFFF_FF00 | (32'h1 << e), 32'hFA57_0100 | (32'h1 << e));
@@ -1271,7 +1361,7 @@ module tae_tb;
     bit [127:0] records [$];
     longint     first;
 
-    cycle_limit = 20000;
+    cycle_limit = 100000;
     power_up();
     write_scenario(1, event_program());
     load_scenario(1);
@@ -1354,6 +1444,19 @@ module tae_tb;
     expect_value("lost_load after it was reported", record[REC_LOST_LOAD], 0);
     valid_percent = 0;
     end_freeze();
+
+    // An accept on every sample for 65,800 samples: the drop count saturates
+    field0_fixed  = {24'hFA5701, 8'h01};
+    field0_hold   = 1'b1;
+    valid_percent = 100;
+    wait_ticks(65800);
+    valid_percent = 0;
+    field0_hold   = 1'b0;
+    collect_records(records);
+    expect_value("records kept through the long overflow", records.size(), 128);
+    schedule_word(cycle + 2, event_word(8'h02, 8'h00), 1'b1);
+    read_record(record);
+    expect_value("saturated drop count", record_field(record, REC_DROPPED, 16), 65535);
   endtask
 
   // ----------------------------------------------------------------
@@ -1787,6 +1890,20 @@ module tae_tb;
       expect_value("STAGE0 after a reset", value, round);
     end
 
+    // The register reset first and the core reset after it on either
+    // parity, so that a register edge sees both domains in reset
+    for (int round = 0; round < 2; round++) begin
+      wait_ticks(5);
+      reg_rst_n = 1'b0;
+      wait_ticks(9 + round);
+      rst_n = 1'b0;
+      wait_ticks(10);
+      rst_n     = 1'b1;
+      reg_rst_n = 1'b1;
+      read_register(ADDR_STATUS, value);
+      expect_value("STATUS occupancy after both resets", value[15:8], 0);
+    end
+
     // Both resets released in either order and on either parity
     for (int round = 0; round < 4; round++) begin
       wait_ticks(5);
@@ -1807,6 +1924,55 @@ module tae_tb;
       read_register(ADDR_STAGE + 12'd28, value);
       expect_value("STAGE7 after both resets", value, round << 8);
     end
+
+    // With test_mode high the reset pins pass their synchronizers, so a
+    // released domain runs from its second edge after the rise. scan_en stays
+    // low, which keeps the chains of a stitched netlist out of shift.
+    wait_ticks(5);
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_ticks(8);
+    test_mode = 1'b1;
+    wait_ticks(4);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    read_register(ADDR_ID, value);
+    expect_value("ID in test mode", value, {16'h7AE1, 8'h01, 8'(ENGINES)});
+
+    // Core reset alone: ready after the first core edge
+    wait_ticks(5);
+    rst_n = 1'b0;
+    wait_ticks(9);
+    rst_n = 1'b1;
+    wait_ticks(1);
+    expect_value("s_axi_arready after the first core edge of a test-mode release", now_out.arready, 1);
+    expect_value("s_axi_awready after the first core edge of a test-mode release", now_out.awready, 1);
+    write_register(ADDR_STAGE + 12'd4, 32'h7E57_0001);
+    read_register(ADDR_STAGE + 12'd4, value);
+    expect_value("STAGE1 after a test-mode core reset", value, 32'h7E57_0001);
+
+    // Register reset alone: ready after the first register edge
+    wait_ticks(5);
+    reg_rst_n = 1'b0;
+    wait_ticks(10);
+    reg_rst_n = 1'b1;
+    wait_register_tick();
+    expect_value("s_axi_arready after the first register edge of a test-mode release", now_out.arready, 1);
+    expect_value("s_axi_wready after the first register edge of a test-mode release", now_out.wready, 1);
+    read_register(ADDR_HIST_ADDR, value);
+    expect_value("HIST_ADDR after a test-mode register reset", value, 0);
+
+    // Back to functional mode through a reset of both domains
+    wait_ticks(5);
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    wait_ticks(8);
+    test_mode = 1'b0;
+    wait_ticks(4);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    read_register(ADDR_ID, value);
+    expect_value("ID after test mode", value, {16'h7AE1, 8'h01, 8'(ENGINES)});
   endtask
 
   // ----------------------------------------------------------------
@@ -1888,6 +2054,7 @@ module tae_tb;
   localparam bit [31:0] ACK_TAG = 32'hACC0_0001;
 
   function automatic bit [255:0] request_word(bit request, bit acknowledge);
+    /* verilator no_inline_task */
     bit [255:0] w = random_word();
     if (request)
       w[31:0] = REQ_TAG;
@@ -1938,7 +2105,7 @@ module tae_tb;
     bit [127:0] records [$];
     longint     edges [$];
 
-    cycle_limit = 20000;
+    cycle_limit = 50000;
     power_up();
     p = blank_program();
     p.predicates[0] = tag_equal(REQ_TAG);
@@ -1992,7 +2159,7 @@ module tae_tb;
     expect_records("acknowledge at 4", records, edges, '{4}, '{3}, '{0});
 
     // Random programs exercise every state and counter field
-    random_phases(2, 3000);
+    random_phases(12, 12, 1200);
   endtask
 
   // ----------------------------------------------------------------
@@ -2029,7 +2196,7 @@ module tae_tb;
     int         cases [8][4];
     int         outcome [$];
 
-    cycle_limit = 22000;
+    cycle_limit = 50000;
     power_up();
     p = blank_program();
     p.predicates[0] = tag_equal(REQ_TAG);
@@ -2087,7 +2254,7 @@ module tae_tb;
     end
 
     // Random programs exercise every state and counter field
-    random_phases(2, 3000);
+    random_phases(24, 12, 1200);
   endtask
 
   // ----------------------------------------------------------------
@@ -2208,159 +2375,363 @@ module tae_tb;
   // Random programs on random traffic
   // ----------------------------------------------------------------
 
-  function automatic predicate_entry_t random_predicate();
+  typedef enum {HOLDS_RARELY, HOLDS_MOSTLY, HOLDS_HALF, WATCHES_LANE, HOLDS_ALWAYS} predicate_kind_t;
+
+  // Predicate q of program k takes kind (q + 3k) mod 16 of this list, so that
+  // every predicate takes every kind and source within 16 programs
+  function automatic predicate_kind_t kind_at(int position);
+    case (position)
+      0, 5, 9, 14:     return HOLDS_RARELY;
+      2, 7, 13:        return WATCHES_LANE;
+      4, 12:           return HOLDS_HALF;
+      10:              return HOLDS_ALWAYS;
+      default:         return HOLDS_MOSTLY;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] random_bits(int count);
+    bit [31:0] mask = '0;
+    while ($countones(mask) < count)
+      mask[$urandom_range(31)] = 1'b1;
+    return mask;
+  endfunction
+
+  // Range over one byte of the field, of the given width
+  function automatic void byte_range(ref predicate_entry_t q, input int width);
+    int lane = $urandom_range(3);
+    int low  = $urandom_range(255 - width);
+    q.range = 1'b1;
+    q.mask  = 32'hFF << (8 * lane);
+    q.op_a  = 32'(low) << (8 * lane);
+    q.op_b  = 32'(low + width) << (8 * lane);
+  endfunction
+
+  function automatic predicate_entry_t random_predicate(predicate_kind_t kind);
+    /* verilator no_inline_task */
     predicate_entry_t q;
-    bit [31:0]        low;
-    bit [31:0]        high;
+    bit               use_range = ($urandom_range(99) < 40);
     q.offset = 5'($urandom_range(31));
-    q.mask   = '0;
-    repeat ($urandom_range(1, 2))
-      q.mask[$urandom_range(31)] = 1'b1;
-    q.source = ($urandom_range(99) < 20);
-    if (q.source && $urandom_range(99) < 80)
-      q.mask[0] = 1'b1;
-    q.range  = 1'($urandom_range(1));
-    q.invert = 1'($urandom_range(1));
-    low      = $urandom & q.mask;
-    high     = $urandom & q.mask;
-    if (q.range && low > high && $urandom_range(99) < 80) begin
-      q.op_a = high;
-      q.op_b = low;
-    end else begin
-      q.op_a = low;
-      q.op_b = q.range ? high : $urandom;
-    end
+    q.range  = 1'b0;
+    q.invert = 1'b0;
+    q.source = 1'b0;
+    q.op_b   = $urandom;
+    case (kind)
+
+      // About one sample in 8 to 32
+      HOLDS_RARELY: begin
+        if (use_range) begin
+          byte_range(q, $urandom_range(7, 31));
+        end else begin
+          q.mask = random_bits($urandom_range(3, 5));
+          q.op_a = $urandom & q.mask;
+        end
+      end
+
+      // Between 3 samples in 4 and 7 in 8
+      HOLDS_MOSTLY: begin
+        if (use_range && $urandom_range(1)) begin
+          byte_range(q, $urandom_range(31, 63));
+          q.invert = 1'b1;
+        end else if (use_range) begin
+          byte_range(q, $urandom_range(191, 223));
+        end else begin
+          q.mask   = random_bits($urandom_range(2, 3));
+          q.op_a   = $urandom & q.mask;
+          q.invert = 1'b1;
+        end
+      end
+
+      HOLDS_HALF: begin
+        if (use_range) begin
+          byte_range(q, $urandom_range(96, 160));
+        end else begin
+          q.mask = random_bits($urandom_range(1, 2));
+          q.op_a = $urandom & q.mask;
+        end
+        q.invert = 1'($urandom_range(1));
+      end
+
+      // Offset bits 4:3 are random too, since only bits 2:0 pick the lane
+      WATCHES_LANE: begin
+        q.source = 1'b1;
+        q.mask   = $urandom | 32'h1;
+        if ($urandom_range(99) < 10)
+          q.mask[0] = 1'b0;
+        q.range = 1'(use_range);
+        q.op_a  = 32'($urandom_range(1));
+        if (use_range)
+          q.op_b = q.op_a[0] ? 32'($urandom_range(1, 9)) : 32'h0;
+        q.invert = ($urandom_range(99) < 25);
+      end
+
+      default: begin
+        q.mask = 32'h0;
+        q.op_a = 32'h0;
+        if (use_range)
+          q.range = 1'b1;
+      end
+
+    endcase
     return q;
   endfunction
 
-  // One engine with every field random; counters bound to the given states
-  function automatic engine_entry_t random_engine(int e, int bound0, int bound1);
+  function automatic int pick(int choices [$]);
+    return choices[$urandom_range(choices.size() - 1)];
+  endfunction
+
+  // The state before state i starts on a rare predicate and reports nothing
+  function automatic void feed(ref engine_entry_t g, input int i, input int rare_set [$]);
+    if (i == 0)
+      return;
+    g.states[i - 1].start  = 1'b1;
+    g.states[i - 1].psel   = 4'(pick(rare_set));
+    g.states[i - 1].accept = 1'b0;
+    g.states[i - 1].fail   = 1'b0;
+  endfunction
+
+  // A chain that tokens enter at a few start states on rare predicates and
+  // walk while mostly-true predicates hold. Accept flags on a quarter of the
+  // states, on the engine's own lane, and fail flags on a few make a wrong
+  // state bit show at xtrig_out within a few samples.
+  function automatic engine_entry_t random_engine(int e, int k, int bounds [2], int rare_set [$],
+                                                  int common_set [$], int half_set [$], int lane_set [$],
+                                                  int true_set [$]);
     engine_entry_t g;
-    int            bounds [2];
-    bounds = '{bound0, bound1};
-    for (int i = 0; i < 32; i++)
-      g.states[i] = '{psel: 4'($urandom_range(15)),
-                      jump: ($urandom_range(99) < 35) ? 5'($urandom_range(31)) : 5'(i),
-                      pred_en: ($urandom_range(99) < 85), self_en: ($urandom_range(99) < 50),
-                      start: ($urandom_range(99) < 35), accept: 1'b0, fail: 1'b0};
-    g.states[$urandom_range(31)].accept = 1'b1;
-    g.states[$urandom_range(31)].fail   = 1'b1;
-    for (int c = 0; c < 2; c++) begin
-      int min = $urandom_range(4);
-      int max = min + $urandom_range(6);
-      if ($urandom_range(99) < 10) begin
-        min = $urandom_range(4095);
-        max = $urandom_range(4095);
-      end
-      if ($urandom_range(99) < 10)
-        max = 0;
-      g.states[bounds[c]].self_en = 1'b1;
-      g.counters[c] = '{bound: 5'(bounds[c]), min: 12'(min), max: 12'(max),
-                        exit_pred: 4'($urandom_range(15))};
+    for (int i = 0; i < 32; i++) begin
+      bit start = ((i + 3 * e + k) % 8 == 0) || ($urandom_range(99) < 4);
+      int roll  = $urandom_range(99);
+      int psel;
+      int jump  = i;
+      if (start)
+        psel = (roll < 85) ? pick(rare_set) : pick(lane_set);
+      else if (roll < 65)
+        psel = pick(common_set);
+      else if (roll < 80)
+        psel = pick(half_set);
+      else if (roll < 90)
+        psel = pick(lane_set);
+      else if (roll < 93)
+        psel = pick(true_set);
+      else
+        psel = pick(rare_set);
+
+      // A jump on every third state, its source moving on with the program
+      // so that every source bit is used, and a few more from anywhere
+      roll = $urandom_range(99);
+      if ((i + k + e) % 3 == 0)
+        jump = (i + 1 + (7 * k + 3 * i) % 31) % 32;
+      else if (roll < 6)
+        jump = $urandom_range(31);
+
+      roll = $urandom_range(99);
+      g.states[i] = '{psel: 4'(psel), jump: 5'(jump), pred_en: ($urandom_range(99) < 90),
+                      self_en: ($urandom_range(99) < 20), start: start, accept: (roll < 25),
+                      fail: (roll >= 25 && roll < 33)};
     end
-    g.accept_mask = 8'(1 << e);
-    g.fail_mask   = ($urandom_range(1) == 1) ? 8'(1 << e) : 8'(1 << ((e + 1) % 8));
+
+    // Counter shapes: short window, empty window, long minimum, long maximum,
+    // disabled and fully random. One counter takes a short shape in every
+    // program, so that over 32 programs nearly every state of every engine
+    // has a short count bound to it. The other counter rotates through all
+    // six.
+    for (int c = 0; c < 2; c++) begin
+      int b     = bounds[c];
+      int shape = (c == k % 2) ? (k / 2) % 2 : (k / 2 + e) % 6;
+      int min;
+      int max;
+      g.states[b].self_en = 1'b1;
+      g.states[b].psel    = 4'(pick(common_set));
+      case (shape)
+        0: begin
+          min = $urandom_range(3);
+          max = min + $urandom_range(1, 6);
+        end
+        1: begin
+          max = $urandom_range(1, 4);
+          min = max + $urandom_range(1, 3);
+        end
+        2: begin
+          min = (1 << $urandom_range(3, 11)) | $urandom_range(3);
+          max = 12'hFFF;
+        end
+        3: begin
+          min = $urandom_range(2);
+          max = (1 << $urandom_range(3, 11)) | $urandom_range(3);
+        end
+        4: begin
+          min = $urandom_range(4095);
+          max = 0;
+        end
+        default: begin
+          min = $urandom_range(4095);
+          max = $urandom_range(1, 4095);
+        end
+      endcase
+
+      // A short count shows a self-loop gate only through the flags of its
+      // own state. A long one needs a bound state that holds, and would hide
+      // the lanes if flagged.
+      if (shape < 2) begin
+        feed(g, b, rare_set);
+        g.states[b].pred_en = 1'b1;
+        g.states[b].accept  = ($urandom_range(99) < 60);
+        g.states[b].fail    = !g.states[b].accept && ($urandom_range(99) < 50);
+      end else if (shape < 4) begin
+        g.states[b].psel   = 4'(pick(true_set));
+        g.states[b].accept = 1'b0;
+        g.states[b].fail   = 1'b0;
+      end
+      g.counters[c] = '{bound: 5'(b), min: 12'(min), max: 12'(max),
+                        exit_pred: 4'($urandom_range(1) ? pick(half_set) : pick(lane_set))};
+    end
+
+    // Two states a program hold their tokens through a self-loop and report
+    // them, fed by a rare start in the state before. Over 32 programs nearly
+    // every state is held while each counter in turn runs a short count
+    // elsewhere, so a self-loop gate that follows the wrong counter is seen.
+    for (int h = 0; h < 2; h++) begin
+      int held = (11 * k + 7 * h + e) % 32;
+      if (held == bounds[0] || held == bounds[1])
+        continue;
+      feed(g, held, rare_set);
+      g.states[held].pred_en = 1'b1;
+      g.states[held].self_en = 1'b1;
+      g.states[held].psel    = 4'(pick(common_set));
+      g.states[held].accept  = 1'b1;
+      g.states[held].fail    = 1'b0;
+    end
+
+    g.accept_mask = 8'(1 << (e % 6));
+    g.fail_mask   = 8'(1 << (6 + e % 2));
     return g;
   endfunction
 
   tae_model trial;
 
-  // Share of random samples on which the engine reports, and whether its counted states are used
-  function automatic real trial_rate(program_t p, int e, output bit counters_used);
-    int reports = 0;
-    int bound_set [2] = '{0, 0};
+  // Engine e of the program on random samples in a model of its own: the
+  // shares of samples on which it accepts and fails, the samples on which
+  // the least visited bound state of an enabled counter is set, and the mean
+  // number of states set
+  function automatic void trial_run(program_t p, int e, output real accepts, output real fails,
+                                    output int bound_visits, output real density);
+    int accepted_count = 0;
+    int failed_count   = 0;
+    int set_count      = 0;
+    int visits [2]     = '{0, 0};
     if (trial == null)
       trial = new(ENGINES, "trial");
     trial.setup     = p;
     trial.active[e] = '0;
     trial.count[e]  = '{12'd0, 12'd0};
-    for (int n = 0; n < 400; n++) begin
+    for (int n = 0; n < 300; n++) begin
       bit [255:0] data = random_word();
-      bit [7:0]   lanes;
+      bit [7:0]   seen;
       bit [15:0]  values;
       bit         accepted;
       bit         failed;
-      for (int k = 0; k < 8; k++)
-        lanes[k] = ($urandom_range(99) < 30);
+      for (int lane = 0; lane < 8; lane++)
+        seen[lane] = ($urandom_range(99) < 20);
       for (int q = 0; q < 16; q++)
-        values[q] = trial.predicate_value(p.predicates[q], data, lanes);
+        values[q] = trial.predicate_value(p.predicates[q], data, seen);
       trial.engine_step(e, values, accepted, failed);
-      reports += accepted | failed;
+      accepted_count += accepted;
+      failed_count   += failed;
+      set_count      += $countones(trial.active[e]);
       for (int c = 0; c < 2; c++)
-        bound_set[c] += trial.active[e][p.engines[e].counters[c].bound];
+        visits[c] += trial.active[e][p.engines[e].counters[c].bound];
     end
-    counters_used = (bound_set[0] > 20) && (bound_set[1] > 20);
-    return real'(reports) / 400.0;
+    density      = real'(set_count) / 300.0;
+    accepts      = real'(accepted_count) / 300.0;
+    fails        = real'(failed_count) / 300.0;
+    bound_visits = 300;
+    for (int c = 0; c < 2; c++)
+      if (p.engines[e].counters[c].max != 0 && visits[c] < bound_visits)
+        bound_visits = visits[c];
   endfunction
 
-  // Every state, predicate and counter field in use, one cross-trigger lane per engine.
-  // Engines are drawn again until they report on a fair share of samples, so that a
-  // wrong state bit shows at xtrig_out; counters visit every state over the programs.
-  int program_count = 0;
-
-  function automatic program_t random_program();
+  // Engines are drawn again, up to 12 times, until they report on a fair
+  // share of samples, reach their counted states and keep few states set
+  function automatic program_t random_program(int k);
     program_t p = blank_program();
-    for (int q = 0; q < 16; q++)
-      p.predicates[q] = random_predicate();
+    int       rare_set [$];
+    int       common_set [$];
+    int       half_set [$];
+    int       lane_set [$];
+    int       true_set [$];
+    for (int q = 0; q < 16; q++) begin
+      predicate_kind_t kind = kind_at((q + 3 * k) % 16);
+      p.predicates[q] = random_predicate(kind);
+      case (kind)
+        HOLDS_RARELY: rare_set.push_back(q);
+        HOLDS_MOSTLY: common_set.push_back(q);
+        HOLDS_HALF:   half_set.push_back(q);
+        WATCHES_LANE: lane_set.push_back(q);
+        default:      true_set.push_back(q);
+      endcase
+    end
     for (int e = 0; e < ENGINES; e++) begin
-      int  bound0 = (2 * program_count + 5 * e) % 32;
-      int  bound1 = (2 * program_count + 5 * e + 17) % 32;
-      real best = 1.0;
+      int            bounds [2];
+      real           best = 1.0e6;
       engine_entry_t chosen;
-      for (int attempt = 0; attempt < 24; attempt++) begin
-        bit  counters_used;
-        real rate;
-        real distance;
-        p.engines[e] = random_engine(e, bound0, bound1);
-        rate     = trial_rate(p, e, counters_used);
-        distance = (rate > 0.45) ? rate - 0.45 : 0.45 - rate;
-        if (!counters_used)
-          distance += 0.5;
+      bounds[0] = (3 * k + 7 * e) % 32;
+      bounds[1] = (k % 7 == 3) ? bounds[0] : (bounds[0] + 16) % 32;
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        real accepts;
+        real fails;
+        int  visits;
+        real density;
+        real distance = 0.0;
+        p.engines[e] = random_engine(e, k, bounds, rare_set, common_set, half_set, lane_set, true_set);
+        trial_run(p, e, accepts, fails, visits, density);
+        if (density > 3.0)
+          distance += 0.1 * (density - 3.0);
+        if (accepts < 0.05)
+          distance += 0.05 - accepts;
+        if (accepts > 0.45)
+          distance += accepts - 0.45;
+        if (fails < 0.01)
+          distance += 0.01 - fails;
+        if (fails > 0.15)
+          distance += fails - 0.15;
+        if (visits < 10)
+          distance += 0.01 * real'(10 - visits);
         if (distance < best) begin
           best   = distance;
           chosen = p.engines[e];
         end
-        if (distance < 0.2)
+        if (distance == 0.0)
           break;
       end
       p.engines[e] = chosen;
     end
     p.freeze_mask = 8'($urandom);
-    p.freeze_post = 9'($urandom_range(2, 40));
+    p.freeze_post = 9'($urandom_range(511));
     p.load_mask   = 8'h00;
     p.load_next   = 3'($urandom_range(7));
-    program_count++;
     return p;
   endfunction
 
-  // Records are read only with the traffic stopped, so no pop meets a full FIFO.
-  // The first record afterwards carries the drops of the whole phase.
-  task automatic random_phase(input int scenario, input int samples);
+  // Each program is written while the one before it runs, then loaded and
+  // run on random traffic. Records are read only at the end, with the
+  // traffic stopped, so the drop count of the next record covers every phase.
+  task automatic random_phases(input int first, input int count, input int samples);
     bit [127:0] records [$];
-    valid_percent = 0;
-    xtrig_percent = 0;
-    write_scenario(scenario, random_program());
-    write_register(ADDR_LOAD, 32'(scenario));
-    wait_ticks(14);
-    valid_percent = 60 + $urandom_range(40);
-    xtrig_lanes   = 8'hFF;
-    xtrig_percent = 30;
-    wait_ticks(samples);
+    xtrig_lanes = 8'hFF;
+    for (int k = first; k < first + count; k++) begin
+      write_scenario(k % 8, random_program(k));
+      write_register(ADDR_LOAD, 32'(k % 8));
+      wait_ticks(14);
+      valid_percent = 60 + $urandom_range(40);
+      xtrig_percent = 5 + $urandom_range(25);
+      wait_ticks(samples);
+    end
     valid_percent = 0;
     xtrig_percent = 0;
     collect_records(records);
     if (model.history_state != 0)
       end_freeze();
-  endtask
-
-  task automatic random_phases(input int count, input int samples);
-    for (int k = 0; k < count; k++)
-      random_phase(k % 8, samples);
-    valid_percent = 100;
-    schedule_word(cycle + 2, random_word(), 1'b1);
-    wait_ticks(20);
-    valid_percent = 0;
-    wait_ticks(20);
+    write_register(ADDR_LOAD, 32'((first + count - 1) % 8));
+    collect_records(records);
   endtask
 
   // ----------------------------------------------------------------
