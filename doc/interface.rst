@@ -536,4 +536,6 @@ every clock gate is open, ``clk_reg`` equals ``clk``, and ``rst_n`` and
 scan chains shift on every core edge from ``scan_in[c]`` to
 ``scan_out[c]``. Each chain inverts its data once for each flip-flop,
 because the scan flip-flops have only an inverted output. ``scan_out`` is 0
-in the RTL, before the chains are stitched.
+in the RTL, before the chains are stitched. In the layout each
+``scan_out[c]`` is the output of the last flip-flop of chain c, so in
+functional mode its value is not specified.

@@ -1344,8 +1344,6 @@ package tae_model_pkg;
         fail($sformatf("s_axi_wready %0b, expected %0b", d.wready, wready_q));
       if (d.arready !== arready_q)
         fail($sformatf("s_axi_arready %0b, expected %0b", d.arready, arready_q));
-      if (d.scan_out !== 8'h00)
-        fail($sformatf("scan_out %02h in functional mode, expected 00", d.scan_out));
 
       // Phase: alternates while either domain runs, low while both are held
       if (both_in_reset[1] && both_in_reset[2]) begin
