@@ -29,9 +29,10 @@ VERSION_openroad  = openroad $(shell openroad -version 2>/dev/null | tail -1)
 # Scripts that every physical stage sources
 STAGE_COMMON := flow/scripts/setup.tcl flow/scripts/settings.tcl constraints/tae_func.sdc
 
-.PHONY: all synth floorplan place signoff test bench timing early targets clean FORCE
+.PHONY: all synth floorplan place cts route final signoff signoff_run scan_shift four_state \
+  clock_tree congestion final_targets eco_margin test bench timing early targets clean FORCE
 
-all: place
+all: final
 
 # ------------------------------------------------------------------
 # Input stamps
@@ -119,6 +120,60 @@ $(PLACED): $(STAMPS)/3_place.hash $(FLOW)/2_4_pdn.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 
 # ------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------
+
+BACKEND_COMMON := $(STAGE_COMMON) flow/scripts/settings_backend.tcl
+
+INPUTS_4_cts      = $(BACKEND_COMMON) flow/scripts/cts.tcl
+INPUTS_5_1_grt    = $(BACKEND_COMMON) flow/scripts/route_global.tcl
+INPUTS_5_2_route  = $(BACKEND_COMMON) flow/scripts/route_detail.tcl
+INPUTS_6_final    = $(BACKEND_COMMON) flow/scripts/finish.tcl
+SETTINGS_4_cts     = $(VERSION_openroad)
+SETTINGS_5_1_grt   = $(VERSION_openroad)
+SETTINGS_5_2_route = $(VERSION_openroad)
+SETTINGS_6_final   = $(VERSION_openroad)
+
+FINAL := $(FLOW)/6_final.odb
+GDS   := $(FLOW)/6_final.gds
+
+cts: $(FLOW)/4_cts.odb
+route: $(FLOW)/5_2_route.odb
+final: $(GDS)
+
+$(FLOW)/4_cts.odb: $(STAMPS)/4_cts.hash $(PLACED) | $(LOGS)
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(FLOW)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash $(FLOW)/4_cts.odb | $(LOGS)
+	$(OPENROAD) flow/scripts/route_global.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+
+$(FLOW)/5_2_route.odb: $(STAMPS)/5_2_route.hash $(FLOW)/5_1_grt.odb | $(LOGS)
+	$(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+$(FINAL): $(STAMPS)/6_final.hash $(FLOW)/5_2_route.odb | $(LOGS)
+	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+$(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef: $(FINAL) ;
+
+# The layer properties file names its LEFs relative to the DEF's folder,
+# so it is written beside the DEF. The fake macros have no layout.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON       ?= $(or $(PYTHON_EXE),python3)
+VIEW_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS     := $(foreach tag,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(GDS): $(FINAL) $(FLOW)/6_final.def
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW)/klayout.lyt \
+	  --lef-files $(VIEW_LEFS) --reference-dir $(FLOW)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tae -rd in_def=$(FLOW)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
@@ -126,7 +181,7 @@ $(PLACED): $(STAMPS)/3_place.hash $(FLOW)/2_4_pdn.odb | $(LOGS)
 test: bench place timing early targets
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(CI)/signoff
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI)/signoff
 
 # Placed timing of both modes, each in an openroad run of its own
 timing: $(PLACED) | $(CI)
@@ -139,10 +194,44 @@ early: $(PLACED)
 targets: $(PLACED) | $(CI)
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CI)/check_floorplan.log
 
-signoff: all
-	$(SIGNOFF)
+# The full sign-off: the command on the final layout, then the
+# project's own checks. Run it as 'make -k signoff' so that one miss
+# does not stop the checks after it.
+SIGNOFF_OUT := $(BUILD)/signoff
+CHECKS      := $(BUILD)/checks
+SPEF        := $(FLOW)/6_final.spef
 
-$(LOGS) $(CI):
+signoff: signoff_run scan_shift four_state clock_tree congestion final_targets
+
+signoff_run: $(GDS)
+	$(SIGNOFF) --out $(SIGNOFF_OUT)
+
+scan_shift: $(FINAL) | $(CHECKS)
+	SCAN_WORK=$(CHECKS)/scan scripts/scan_shift.sh $(FINAL) 2>&1 | tee $(CHECKS)/scan_shift.log
+
+four_state: | $(CHECKS)
+	scripts/four_state.sh 2>&1 | tee $(CHECKS)/four_state.log
+
+# Insertion and skew at each corner on the extracted final layout
+clock_tree: $(FINAL) | $(CHECKS)
+	for corner in SS TT FF; do \
+	  TAE_DB=$(FINAL) TAE_SPEF=$(SPEF) TAE_CORNER=$$corner \
+	    $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(CHECKS)/clock_tree_$$corner.log || status=1; \
+	done; exit $${status:-0}
+
+# Loss of setup, hold, insertion and skew with 10% more wire capacitance
+eco_margin: $(FINAL) | $(CHECKS)
+	ECO_MARGIN_WORK=$(CHECKS)/eco_margin scripts/eco_margin.sh $(FINAL) $(SPEF) 2>&1 | tee $(CHECKS)/eco_margin.log
+
+# Track use of the north corners at global route
+congestion: $(FLOW)/5_1_grt.odb | $(CHECKS)
+	TAE_DB=$(FLOW)/5_1_grt.odb $(OPENROAD) scripts/congestion_report.tcl 2>&1 | tee $(CHECKS)/congestion.log
+
+final_targets: $(FINAL) | $(CHECKS)
+	TAE_DB=$(FINAL) $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(CHECKS)/check_final.log
+	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_floorplan.log
+
+$(LOGS) $(CI) $(CHECKS):
 	mkdir -p $@
 
 # ------------------------------------------------------------------
@@ -150,4 +239,4 @@ $(LOGS) $(CI):
 # ------------------------------------------------------------------
 
 clean:
-	rm -rf $(FLOW) $(ORFS) $(STAMPS) $(CI)
+	rm -rf $(FLOW) $(ORFS) $(STAMPS) $(CI) $(CHECKS) $(SIGNOFF_OUT)

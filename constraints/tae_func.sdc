@@ -84,9 +84,10 @@ set_output_delay {*}$core_reference -min 0   [get_ports {xtrig_out[*]}]
 set_output_delay {*}$core_reference -max 890 [get_ports s_axi_phase]
 set_output_delay {*}$core_reference -min 0   [get_ports s_axi_phase]
 
-# Scan ports, idle in this mode but on live paths once the chains are
-# stitched. They take 40% of the core period each way.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# Scan and test ports, idle in this mode but on live paths once the
+# chains are stitched, and timed in the flow, which leaves the test pins
+# free. They take 40% of the core period each way.
+set scan_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay  {*}$core_reference -max 444 $scan_inputs
 set_input_delay  {*}$core_reference -min 0   $scan_inputs
 set_output_delay {*}$core_reference -max 444 [get_ports {scan_out[*]}]

@@ -60,14 +60,19 @@ Port budgets
 The external delays below are what the block's timing assumes, against the
 mean clock arrival at its registers, at the SS corner.
 
-============== ========= ============ =============
-Group          Clock     Input delay  Output delay
-============== ========= ============ =============
-``probe_*``    ``clk``   500 ps
-``xtrig_*``    ``clk``   580 ps       580 ps
-``s_axi_*``    clk_reg   890 ps       890 ps
-``s_axi_phase`` ``clk``               890 ps
-============== ========= ============ =============
+================================ ========= ============ =============
+Group                            Clock     Input delay  Output delay
+================================ ========= ============ =============
+``probe_*``                      ``clk``   500 ps
+``xtrig_*``                      ``clk``   580 ps       580 ps
+``s_axi_*``                      clk_reg   890 ps       890 ps
+``s_axi_phase``                  ``clk``                890 ps
+``test_mode``, ``scan_en``,      ``clk``   444 ps       444 ps
+``scan_in``, ``scan_out``
+================================ ========= ============ =============
+
+The test ports are held in functional mode and timed against the 10 ns
+shift clock in shift mode, with 4.0 ns each way.
 
 Cross-trigger neighbours
 ========================

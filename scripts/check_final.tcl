@@ -9,7 +9,7 @@
 
 set slvt_share_limit  28.0
 set cell_limit        100000
-set frozen_die        {249.588 157.140}
+set frozen_die        {248.940 157.680}
 set outline_tolerance 0.001
 
 read_db $::env(TAE_DB)

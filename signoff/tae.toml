@@ -49,6 +49,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The ready gates' reset copy and the phase register launch into the
+# 221 ps left by the 890 ps output budgets, so the tree clocks them
+# about 70 ps ahead of the mean register arrival
+[[timing.offset]]
+name   = ["u_clock_reset.core_rst_axi*", "u_clock_reset.phase_out*"]
+reason = "output registers clocked early for the 221 ps left by the AXI and phase output budgets"
+
 # ------------------------------------------------------------------
 # Macros, with models written from their Liberty and LEF pins
 # ------------------------------------------------------------------
@@ -100,3 +107,10 @@ reason = "shift mode bypasses the synchronizers so the pins reach the registers 
 patch   = "tests/faults/four_state_no_register_reset.patch"
 command = "scripts/four_state.sh"
 says    = "FOUR-STATE FAIL"
+
+# Two flip-flops of one chain swap their shift inputs in the netlist
+[[fault]]
+patch   = "tests/faults/scan_chain_swap.patch"
+command = "scripts/scan_shift.sh build/flow/6_final.odb"
+says    = "first wrong flip-flop at position 100"
+needs   = ["build/flow/6_final.odb"]

@@ -49,3 +49,6 @@ set scan_chains        8
 
 # Inputs without a delay, bounded by set_max_delay in the constraints
 set async_inputs       {rst_n reg_rst_n}
+
+# Test pins, held by case analysis in sign-off and free in the flow
+set test_pins          {scan_en test_mode}

@@ -27,25 +27,30 @@ if {[info exists ::env(SDC_FILE)]} {
 }
 
 # ------------------------------------------------------------------
-# Cell and macro views, slow corner
+# Cell and macro views, slow and fast corners
 # ------------------------------------------------------------------
 
 set vt_tag        [string map {VT ""} [lindex $vt_names 0]]
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
 
+# Repair sees setup at SS and hold at FF. The macros have a typical view
+# only, which serves both corners.
 source $platform/liberty_suppressions.tcl
-foreach vt $vt_names {
-  foreach file [list \
-      asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-      asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/$file
+define_corners slow fast
+foreach {corner kit} {slow SS fast FF} {
+  foreach vt $vt_names {
+    foreach file [list \
+        asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/$file
+    }
   }
-}
-foreach master $macro_masters {
-  read_liberty $platform/lib/NLDM/$master.lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
 }
 
 proc read_physical_views {} {
@@ -93,8 +98,12 @@ proc dbu {microns} {
 
 # Read the constraints and stop on any object that matches nothing.
 # OpenSTA only warns about such a name, so its messages are captured.
+# The test pins are constants in both modes, and the resizer leaves a
+# constant net unbuffered, so scan_en reached its 7,315 pins with a slew
+# of 156 ns. They are left free in the flow, which then also repairs the
+# hold of the shift paths.
 proc read_constraints {} {
-  global sdc_file
+  global sdc_file test_pins
   if {![file exists $sdc_file]} {
     utl::error FLW 101 "Constraints $sdc_file are missing."
   }
@@ -105,6 +114,7 @@ proc read_constraints {} {
   if {[llength $unmatched]} {
     utl::error FLW 102 "Constraints name objects that do not exist:\n[join $unmatched \n]"
   }
+  unset_case_analysis [get_ports $test_pins]
 }
 
 # check_setup returns 0 after any warning: unconstrained endpoint,

@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------
+# settings_backend.tcl
+# Clock tree, route and fill settings
+# ------------------------------------------------------------------
+
+# Clock tree, LVT buffers
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_buffers       {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Register clock gate, moved ahead of its delay buffers after the tree
+set register_clock_gate u_clock_reset.u_reg_gate.u_cell
+
+# Leaf buffer of each macro clock pin
+set macro_clock_buffer  BUFx12_ASAP7_75t_L
+
+# Repair margins after the tree, ps, and the hold buffer budget in %
+set hold_margin         12
+set hold_buffer_share   30
+
+# Global route
+set layer_adjustment    0.25
+
+# Detailed route threads
+set route_threads       8
+
+# Fill, largest first, in every threshold flavour that rows hold
+set fill_cells          {}
+foreach flavour $vt_names {
+  set tag [string map {VT ""} $flavour]
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+
+# Registers that launch into the 221 ps output budgets, clocked from
+# above the leaves
+set early_registers     {u_clock_reset.core_rst_axi* u_clock_reset.phase_out*}
