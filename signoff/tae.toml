@@ -83,6 +83,17 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+# The slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each
+# response is tied low
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register slave returns only OKAY and SLVERR, whose bit 0 is 0"
+
+# ------------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------------
 

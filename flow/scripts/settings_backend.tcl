@@ -35,3 +35,7 @@ foreach flavour $vt_names {
 # Registers that launch into the 221 ps output budgets, clocked from
 # above the leaves
 set early_registers     {u_clock_reset.core_rst_axi* u_clock_reset.phase_out*}
+
+# Repair margins of the single-corner rounds at global route, ps
+set corner_hold_margin  5
+set corner_setup_margin 30

@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------
+# repair_corner.tcl
+# Timing repair at global route, one corner loaded
+# ------------------------------------------------------------------
+
+# The flow's repair sees SS and FF in one session, where OpenSTA gives
+# the register clock the latency of one corner at the other. The last
+# violations are therefore repaired here with a single corner loaded,
+# as sign-off times them: hold at FF, then setup at SS. TAE_REPAIR names
+# the round (hold or setup), TAE_REPAIR_FROM and TAE_REPAIR_TO the
+# databases.
+set round    $::env(TAE_REPAIR)
+set source   $::env(TAE_REPAIR_FROM)
+set target   $::env(TAE_REPAIR_TO)
+set root     [file normalize [file join [file dirname [info script]] .. ..]]
+set flow_dir [file normalize [file dirname $target]]
+set reports  [file join $flow_dir reports]
+file mkdir $reports
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_backend.tcl]
+source [file join $root scripts views.tcl]
+
+set corner [dict get {hold FF setup SS} $round]
+set side   [dict get {hold min setup max} $round]
+
+read_db $source
+set block [ord::get_db_block]
+read_cell_views $corner [file join $flow_dir liberty]
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+set ::clock_tree_built 1
+read_sdc [file join $root constraints tae_func.sdc]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set_dont_use $dont_use_cells
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+utl::teeFileBegin [file join $reports 5_1_${round}_before.rpt]
+report_worst_slack -$side -digits 1
+report_tns -digits 1
+report_checks -path_delay $side -group_path_count 10 -format end -digits 1
+utl::teeFileEnd
+
+global_route -start_incremental
+if {$round eq "hold"} {
+  repair_timing -hold -hold_margin $corner_hold_margin -max_buffer_percent 5
+} else {
+  repair_timing -setup -setup_margin $corner_setup_margin
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+utl::teeFileBegin [file join $reports 5_1_${round}_after.rpt]
+report_worst_slack -$side -digits 1
+report_tns -digits 1
+report_checks -path_delay $side -group_path_count 10 -format end -digits 1
+utl::teeFileEnd
+
+write_db $target
