@@ -129,12 +129,14 @@ INPUTS_4_cts      = $(BACKEND_COMMON) flow/scripts/cts.tcl
 INPUTS_5_1_grt    = $(BACKEND_COMMON) flow/scripts/route_global.tcl
 INPUTS_5_1_hold   = $(BACKEND_COMMON) flow/scripts/repair_corner.tcl scripts/views.tcl
 INPUTS_5_1_setup  = $(INPUTS_5_1_hold)
+INPUTS_5_1_repair = $(INPUTS_5_1_hold)
 INPUTS_5_2_route  = $(BACKEND_COMMON) flow/scripts/route_detail.tcl
 INPUTS_6_final    = $(BACKEND_COMMON) flow/scripts/finish.tcl
 SETTINGS_4_cts     = $(VERSION_openroad)
 SETTINGS_5_1_grt   = $(VERSION_openroad)
 SETTINGS_5_1_hold  = $(VERSION_openroad)
 SETTINGS_5_1_setup = $(VERSION_openroad)
+SETTINGS_5_1_repair = $(VERSION_openroad)
 SETTINGS_5_2_route = $(VERSION_openroad)
 SETTINGS_6_final   = $(VERSION_openroad)
 
@@ -151,7 +153,7 @@ $(FLOW)/4_cts.odb: $(STAMPS)/4_cts.hash $(PLACED) | $(LOGS)
 $(FLOW)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash $(FLOW)/4_cts.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/route_global.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
-# Repair rounds with one corner loaded: hold at FF, then setup at SS
+# Repair rounds with one corner loaded: hold at FF, setup at SS, hold again
 $(FLOW)/5_1_hold.odb: $(STAMPS)/5_1_hold.hash $(FLOW)/5_1_grt.odb | $(LOGS)
 	TAE_REPAIR=hold TAE_REPAIR_FROM=$(FLOW)/5_1_grt.odb TAE_REPAIR_TO=$@ \
 	  $(OPENROAD) flow/scripts/repair_corner.tcl 2>&1 | tee $(LOGS)/5_1_hold.log
@@ -160,7 +162,12 @@ $(FLOW)/5_1_setup.odb: $(STAMPS)/5_1_setup.hash $(FLOW)/5_1_hold.odb | $(LOGS)
 	TAE_REPAIR=setup TAE_REPAIR_FROM=$(FLOW)/5_1_hold.odb TAE_REPAIR_TO=$@ \
 	  $(OPENROAD) flow/scripts/repair_corner.tcl 2>&1 | tee $(LOGS)/5_1_setup.log
 
-$(FLOW)/5_2_route.odb: $(STAMPS)/5_2_route.hash $(FLOW)/5_1_setup.odb | $(LOGS)
+# The setup round can speed up paths that the first hold round fixed
+$(FLOW)/5_1_repair.odb: $(STAMPS)/5_1_repair.hash $(FLOW)/5_1_setup.odb | $(LOGS)
+	TAE_REPAIR=hold TAE_REPAIR_FROM=$(FLOW)/5_1_setup.odb TAE_REPAIR_TO=$@ \
+	  $(OPENROAD) flow/scripts/repair_corner.tcl 2>&1 | tee $(LOGS)/5_1_repair.log
+
+$(FLOW)/5_2_route.odb: $(STAMPS)/5_2_route.hash $(FLOW)/5_1_repair.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
 $(FINAL): $(STAMPS)/6_final.hash $(FLOW)/5_2_route.odb | $(LOGS)

@@ -6,9 +6,9 @@
 # The flow's repair sees SS and FF in one session, where OpenSTA gives
 # the register clock the latency of one corner at the other. The last
 # violations are therefore repaired here with a single corner loaded,
-# as sign-off times them: hold at FF, then setup at SS. TAE_REPAIR names
-# the round (hold or setup), TAE_REPAIR_FROM and TAE_REPAIR_TO the
-# databases.
+# as sign-off times them: hold at FF, setup at SS, and hold at FF again
+# for the paths that the setup round made faster. TAE_REPAIR names the
+# round (hold or setup), TAE_REPAIR_FROM and TAE_REPAIR_TO the databases.
 set round    $::env(TAE_REPAIR)
 set source   $::env(TAE_REPAIR_FROM)
 set target   $::env(TAE_REPAIR_TO)
@@ -23,6 +23,7 @@ source [file join $root scripts views.tcl]
 
 set corner [dict get {hold FF setup SS} $round]
 set side   [dict get {hold min setup max} $round]
+set stage  [file rootname [file tail $target]]
 
 read_db $source
 set block [ord::get_db_block]
@@ -43,7 +44,7 @@ estimate_parasitics -global_routing
 # Repair
 # ------------------------------------------------------------------
 
-utl::teeFileBegin [file join $reports 5_1_${round}_before.rpt]
+utl::teeFileBegin [file join $reports ${stage}_before.rpt]
 report_worst_slack -$side -digits 1
 report_tns -digits 1
 report_checks -path_delay $side -group_path_count 10 -format end -digits 1
@@ -60,7 +61,7 @@ check_placement -verbose
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-utl::teeFileBegin [file join $reports 5_1_${round}_after.rpt]
+utl::teeFileBegin [file join $reports ${stage}_after.rpt]
 report_worst_slack -$side -digits 1
 report_tns -digits 1
 report_checks -path_delay $side -group_path_count 10 -format end -digits 1

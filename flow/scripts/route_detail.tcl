@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
 
-read_stage 5_1_setup
+read_stage 5_1_repair
 set ::clock_tree_built 1
 read_constraints
 set_layer_parasitics
