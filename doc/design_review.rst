@@ -38,9 +38,9 @@ R5    serious  Requests at samples 0 and 2 with the            Every state has a
                acknowledge at 6 in a counted "1 to 4" window.  windows unroll. The restart on re-entry is a     stated limit) and in unrolled form (failure at 4)
                The second request restarts the count and the   stated limit of the counters
                failure at 4 is lost
-R6    serious  A west clock pin and the load-slice clock gates Clock pin at the north edge centre, LVT clock    insertion and skew script on every routed run, and
-               give gated leaves of 330 to 385 ps against      buffers and gates, tree built for 320 ps,        the +10% capacitance timing run
-               350 ps, and the late kit update adds about      390 ps and 75 ps
+R6    serious  A west clock pin and the load-slice clock gates Clock pin at the north edge centre, LVT clock    clock tree report on each routed run (r06, r07)
+               give gated leaves of 330 to 385 ps against      buffers and gates, tree built for 320 ps,        and the ECO margin run. r06 read 361.4 ps and
+               350 ps, and the late kit update adds about      390 ps and 75 ps                                 80.3 ps at SS, over the limits
                10 ps
 R7    moderate At 12 engines a 19-bit state entry needed       14-bit state entry and counters in an image of   image size check at elaboration of ``tae_pkg``
                10,084 image bits against 8,192, and 9 engines  530 bits per engine, 8,052 bits at 12, laid out
@@ -53,8 +53,8 @@ R9    moderate A commit waits behind a running and a pending   A waiting commit 
                for ever                                        for the row write
 R10   moderate 9,700 scan flops take 3,500 um2, so the first   Outline taken from the scan netlist at the       starting utilization in the floorplan check
                outline started at 58 to 61%                    floorplan
-R11   moderate The outer north scenario macro faces the back   About 20 um of channel inside each pair and no   global-route congestion of both north corners
-               of the inner one, and its 521 pins took 81 to   M6 strap over the inner macros
+R11   moderate The outer north scenario macro faces the back   About 20 um of channel inside each pair and no   congestion report of both north corners at
+               of the inner one, and its 521 pins took 81 to   M6 strap over the inner macros                   global route, 26.9% at most in r06
                83% of a 10 um channel's tracks
 R12   minor    With the FIFO full during a load the load       Sticky ``lost_load`` and ``lost_freeze`` flags   bench ``fifo``: a load while the FIFO is full
                record is dropped, and later events seem to     travel with the drop count

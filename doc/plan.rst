@@ -61,6 +61,15 @@ way. The divider is forced to 0
 while the core reset copy and the register reset copy are both asserted,
 which stops ``clk_reg`` only when both domains are held in reset.
 
+While ``clk_reg`` is stopped, the command registers of ``tae_regs``
+(``load_cmd``, ``commit_cmd``, ``unfreeze``, ``hist_rd_req``) cannot be
+cleared and keep any value, at power-up a random one. A core register
+``command_hold`` is set while both resets are asserted and cleared on
+the first register edge after that, at which the register reset clears
+the command registers. The four commands enter the core gated by it, so
+the core cannot take a stale command when it leaves reset before the
+register domain has seen an edge.
+
 Reset structure
 ---------------
 
@@ -75,13 +84,14 @@ that offer or complete a transfer are ANDed with the inverted reset copy,
 so they fall on the first edge of a reset, before the registers behind
 them are cleared.
 
-=============== ========= ===============================================
-Reset copy      Clock     Used by
-=============== ========= ===============================================
-``core_rst``    ``clk``   every core unit, ``xtrig_out`` and the AXI
-                          ready outputs
-``reg_rst``     clk_reg   ``tae_regs``, the FIFO read side, the divider
-=============== ========= ===============================================
+================ ========= ===============================================
+Reset copy       Clock     Used by
+================ ========= ===============================================
+``core_rst``     ``clk``   every core unit, ``xtrig_out``, the register
+                           slave's commit and history-read logic
+``core_rst_axi`` ``clk``   the three AXI ready gates alone
+``reg_rst``      clk_reg   ``tae_regs``, the FIFO read side, the divider
+================ ========= ===============================================
 
 Register-domain signals cross to the core as pulses one register cycle
 long. A core unit takes such a pulse on the first core edge after the
@@ -283,23 +293,25 @@ height is rounded to whole pairs of rows (0.54 um), so that both supply
 rails end inside the core, and the width to whole sites (0.054 um). A
 margin of 2.16 um on every side holds the pins.
 
-The outline of the synthesis at 6 engines is given below. It matches the
-architecture estimate of 244 x 153 um.
+The outline of the synthesis of the frozen RTL (section RTL freeze) is
+given below. It matches the architecture estimate of 244 x 153 um.
 
 =============================================== ======================
 Quantity                                        Value
 =============================================== ======================
-Standard cells, 7,315 flip-flops at SDFHx1 size 7,108 um2
+Standard cells, 7,316 flip-flops at SDFHx1 size 7,104 um2
 Macros (8 + 4 + 2)                              12,404 um2
-Core area at 52%                                37,522 um2
-Core                                            244.674 x 153.360 um
-Die                                             248.994 x 157.680 um
+Core area at 52%                                37,515 um2
+Core                                            244.620 x 153.360 um
+Die                                             248.940 x 157.680 um
+Die area                                        39,253 um2
 Starting utilization                            52.0%
 Aspect ratio                                    1.595
 =============================================== ======================
 
-The outline is taken afresh from each synthesis until RTL freeze, when
-it is fixed.
+Until RTL freeze the outline was taken afresh from each synthesis. From
+the freeze on it is fixed, and the project's final target check holds
+the die to it.
 
 Macro placement
 ---------------
@@ -490,12 +502,12 @@ wire.
 Clock tree
 ==========
 
-``clk`` enters at the north edge centre, between the event FIFO macros,
-and runs about 81 um south to the tree's root near the die centre. One
-tree serves both clocks. Placement puts the register clock gate
-``u_clock_reset.u_reg_gate`` beside the clock pin, next to its sinks at
-the north centre, so ``clk_reg`` branches off the trunk before the root.
-The sinks are given below.
+``clk`` enters at the north edge centre, between the event FIFO macros.
+One tree serves both clocks, built by the flow's tree builder from LVT
+buffers (BUFx8, BUFx12 and BUFx16f) with the clock wires estimated at
+the M5 resistance. The builder splits the core clock into a register
+branch and a branch for the 43 clock gates, and balances the gate inputs
+against the registers with delay buffers. The sinks are given below.
 
 ================================ ======= ======================================
 Sinks                            Count   Clock
@@ -507,20 +519,56 @@ Macro clock pins                 14      ``clk``
 Event FIFO read clock pins       2       ``clk_reg``
 ================================ ======= ======================================
 
-The macro clock pins are leaves of the register tree. They are taken off
-the tree during its build and joined to it afterwards, so that the tree
-builder does not put them on a separate, earlier branch. No offset of the
-macro clocks against their launching flip-flops is designed. The hold of
-the macro inputs, about 50 ps at every corner, is met by buffers in the
-channels, which keep half of their area free for them.
+Four steps follow the build.
+
+* The builder treats the register clock gate ``u_clock_reset.u_reg_gate``
+  as a sink and delays its input to the arrival of a register, about
+  300 ps at SS, so that the whole ``clk_reg`` subtree comes on top. The
+  gate is moved ahead of its delay buffers and one level above the leaf
+  net that feeds them. This took ``clk_reg`` from 694 ps to 322 ps at SS,
+  beside the core clock's registers.
+* The macro clock pins are taken off the tree during the build, so that
+  the builder does not give them a branch of their own, and are hung on
+  the register tree afterwards. Each gets a leaf buffer (BUFx12) beside
+  its pin, fed from the net two levels above the nearest register leaf.
+  The wire to a macro runs up to 60 um through channels that hold no
+  register, and one level up left the macros 30 to 35 ps behind the
+  latest register. An early macro clock costs nothing, because the read
+  data has most of a cycle and the macro inputs need hold.
+* The register of the AXI ready gates' reset copy and the
+  ``s_axi_phase`` register launch on ``clk`` into the 221 ps left by the
+  890 ps output budgets, which count from the mean register arrival.
+  Each gets a leaf buffer of its own, fed two levels above its leaf and
+  placed halfway to it, which clocks it about 70 ps ahead of the mean.
+  Both are listed as clocked apart in the sign-off configuration.
+* Port budgets are read again with propagated clocks, and setup and hold
+  are repaired at SS and FF together.
 
 The tree is built for 320 ps of insertion on ``clk``, 390 ps on
 ``clk_reg`` and 75 ps of skew at the slow corner, against the limits of
 350 ps, 420 ps and 80 ps. The margin is kept for the late kit update,
-which adds wire capacitance to the frozen tree. Clock buffers and gates
-are LVT, and the clock wires are estimated with the M5 resistance. The
-load-slice gates add one gate delay to the configuration flip-flops,
-which the tree balances against the free-running branch.
+which adds wire capacitance to the frozen tree. Insertion and skew are
+measured over every register and macro clock pin, per clock and corner,
+by the project's clock tree report. The table below gives the tree of
+run r04 at SS, with placement parasitics.
+
+=========== ============== ============== ========== ===============================
+Clock       Earliest (ps)  Latest (ps)    Skew (ps)  Latest sink
+=========== ============== ============== ========== ===============================
+``clk``     271.9          345.3          73.5       a scenario control register
+``clk_reg`` 272.0          322.3          50.4       an AXI address register
+=========== ============== ============== ========== ===============================
+
+The ``clk`` insertion is inside its limit but 25 ps over the target.
+Larger sink clusters (50 sinks, 60 um) made it worse (389 ps) in a trial
+of the same run, so the builder's own clustering is kept.
+
+On the extracted final database of run r08 the core clock reaches its
+sinks at SS in 281.6 to 360.2 ps (skew 78.7 ps) and the register clock in
+264.3 to 341.7 ps (77.5 ps). The 360.2 ps is over the 350 ps limit; TT
+(274.3 ps) and FF (227.4 ps) pass. The latest sinks are scenario control
+registers on a leaf buffer that the builder placed far from them, and
+the placement estimate of r04 read them about 15 ps early.
 
 Scan
 ====
@@ -556,3 +604,103 @@ Shift clock                     100 MHz
 No chain holds a synchronizer, so none can end on a synchronizer's first
 stage. The shift paths between gated and free-running flip-flops see the
 gate's delay as skew, and their hold is repaired with the tree.
+
+Routing and fill
+================
+
+Signals route on M2 to M7 and the clock tree on M4 to M7, with a global
+route capacity adjustment of 25% on every layer. After the global route
+the flow repairs slew, capacitance, setup and hold on its parasitics.
+Fill and decap are placed in both threshold flavours before the detailed
+route, so that the router keeps its wires clear of them. The kit's LEF
+states no antenna rule and has no diode, so the antenna check is run for
+the record and nothing is repaired.
+
+Design review R11 found the pins of the outer north scenario macros
+taking 81 to 83% of a 10 um channel's tracks. The project's congestion
+report measures global-route track use in both north corners and in the
+channel inside each scenario pair, against a limit of 70% on every
+layer. Run r06 reads at most 26.9% (M6 in the east pair channel).
+
+Timing closure
+==============
+
+The flow repairs setup and hold with the SS and FF views loaded in one
+session. OpenSTA then gives the generated register clock the latency of
+one corner at the other, so the flow's figures on paths between ``clk``
+and ``clk_reg`` are pessimistic (-129 ps on ``s_axi_arready`` where SS
+alone gave -51.5 ps, in r04). The project's single-corner timing script
+times one mode at one corner, as sign-off does, and its figures on the
+final database equal sign-off's.
+
+Three repair rounds with one corner loaded therefore follow the global
+route, all on global-route parasitics: hold at FF with a 5 ps margin,
+setup at SS with a 30 ps margin, and hold at FF again, because the setup
+round can speed up a path that the first hold round fixed (r07). The setup margin is wide
+because the engine counter paths that missed by up to 9.4 ps after
+extraction in r06 passed by more than 10 ps on those parasitics. A timing ECO on the detailed-routed
+database was tried and given up for now, because its incremental
+detailed route did not converge (run record r06).
+
+Kit update margins
+==================
+
+The late kit update raises the wire capacitance of M1 to M7 by about
+10%. Every wire of the block lies on those layers, so the project's ECO
+margin script raises every capacitance of the extracted SPEF by 10% and
+times the database again. The loss on the first routed database (r06)
+is given below.
+
+=========================== ========== ============ ==========
+Quantity                    r06        +10% wire    Change
+                                       capacitance
+=========================== ========== ============ ==========
+Setup WNS at SS             -9.4 ps    -39.0 ps     -29.6 ps
+Setup TNS at SS             -61.8 ps   -1,033 ps    -971 ps
+Hold WNS at FF              -7.0 ps    -6.2 ps      +0.8 ps
+``clk`` insertion at SS     361.4 ps   371.6 ps     +10.2 ps
+``clk`` skew at SS          80.3 ps    84.5 ps      +4.2 ps
+``clk_reg`` insertion at SS 344.2 ps   352.7 ps     +8.5 ps
+``clk_reg`` skew at SS      79.5 ps    82.3 ps      +2.8 ps
+=========================== ========== ============ ==========
+
+The signed-off database must therefore keep these margins, rounded up
+from the loss:
+
+=========================== ==============================================
+Quantity                    Margin at sign-off
+=========================== ==============================================
+Setup at SS                 WNS of at least +30 ps on every path
+Hold at FF                  no margin beyond the limit, since hold gains
+``clk`` insertion at SS     at most 339 ps (limit 350 ps less 11 ps)
+``clk_reg`` insertion at SS at most 411 ps (limit 420 ps less 9 ps)
+Skew at SS                  at most 75 ps (limit 80 ps less 5 ps)
+=========================== ==============================================
+
+The first routed database keeps none of the three clock margins and no
+setup margin, so the ECO of the kit update needs them first.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3671201, which adds ``command_hold``
+(section Clocks and resets). The two changes before the freeze came from
+the first full pass:
+
+* The AXI ready gates took the core reset copy that also drove the
+  register slave's commit and history-read logic, and the timing of the
+  first clock tree at SS read ``s_axi_arready (output) -31.4 slack
+  (VIOLATED)``. The gates now have that copy to themselves.
+* The testbench, started from random flip-flop contents, saw a load that
+  nobody commanded (run ``no_load`` with seeds 5 and 21: ``xtrig_out``
+  ff at core edge 29, expected 00), because ``clk_reg`` is stopped while
+  both resets are held and the register domain's command registers kept
+  their power-up values. The core now holds off commands until the first
+  register edge.
+
+The scan netlist of the frozen RTL gives the outline of section
+Floorplan: a core of 244.620 x 153.360 um (37,515 um2) in a die of
+248.940 x 157.680 um (39,253 um2), at 52% starting utilization and an
+aspect ratio of 1.595. That die area is the goal on ``die_area_um2``.
+After the freeze, an RTL change needs a reason from a report, a review
+or a failing test, and its commit cites it.

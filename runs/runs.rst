@@ -3,16 +3,30 @@ Trumpeter-TAE runs
 ==================
 
 Every run that decided something is listed below, with a record of its
-own where the table is not enough. Slack is at the SS corner with 5% OCV
-and 35 ps of setup uncertainty. Placement runs use ideal clocks and
-estimated wires, so hold is not judged before the clock tree.
+own where the table is not enough. Slack is taken with 5% OCV and 35 ps
+of setup uncertainty. Placement runs use ideal clocks and estimated
+wires, so hold is not judged before the clock tree.
 
-===== ============ ======= ========= ============ ========== ========== ======== ========= =========================
-Run   Commit       Engines Stage     WNS (ps)     TNS (ps)   Hold (ps)  Overflow DRC       Standard cell area (um2)
-===== ============ ======= ========= ============ ========== ========== ======== ========= =========================
-r01   2f1d042      8       synthesis +366         0          not judged          not run   7,777
-r02   2f1d042      8       placement -1.5         -2.0       not judged 0.28%    not run   8,478
-r03   5288461      6       placement +1.7         0          not judged none     not run   7,228
-===== ============ ======= ========= ============ ========== ========== ======== ========= =========================
+=== ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
+Run Commit  Engines Stage      WNS (ps) TNS (ps) Hold (ps)  Overflow DRC      Cell area (um2) Insertion (ps) Skew (ps) IR drop
+=== ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
+r01 2f1d042 8       synthesis  +366     0        not judged          not run  7,777
+r02 2f1d042 8       placement  -1.5     -2.0     not judged 0.28%    not run  8,478
+r03 5288461 6       placement  +1.7     0        not judged none     not run  7,228                                    0.79%
+r04 976601c 6       clock tree see r04                               not run                  345.3          73.5
+r05 976601c 6       route      see r05                      none     router 0
+r06 bb36e40 6       GDS        -9.4     -61.8    -7.0       none     16       8,032           361.4          80.3      0.73%
+r07 dace17d 6       GDS        +0.6     0        -3.8       none     16       8,047           360.3          78.8      0.73%
+r08 82af6aa 6       GDS        +0.5     0        +4.0       none     16       8,047           360.2          78.7      0.73%
+=== ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
+
+Slack is at SS for setup and at FF for hold. Insertion and skew are those
+of ``clk`` at SS, from the project's clock tree report: with placement
+parasitics in r04, extracted ones from r06 on. Runs r06 to r08 take the
+frozen RTL of commit 3671201; the commit named is that of the stage
+scripts. DRC counts the markers that
+sign-off judges. IR drop is the worst static drop of either rail, a
+vectorless estimate in r03 and sign-off's at the workload's power from
+r06 on.
 
 The records are in this folder, one file for each run.

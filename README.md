@@ -11,89 +11,125 @@ write event records that software reads over a 32-bit AXI4-Lite slave at
 half the core clock. The block is implemented flat as the level `tae` on
 ASAP7 at 900 MHz with fourteen SRAM macros.
 
-![Placed tae, macros and standard cells](doc/tae_placed.png)
+![Routed tae, standard cells by unit and the macros](doc/tae_final.png)
+
+The picture is drawn by `scripts/layout_picture.sh` from the final
+database of run r08; `doc/tae_placed.png` shows its placed database,
+and `doc/tae_drop_vdd.png` and `doc/tae_drop_vss.png` the static drop of
+r08, drawn by `scripts/drop_map.py` from the sign-off output.
 
 ## Targets and results
 
 The figures come from the runs named in the last column, recorded in
-`runs/runs.rst`. Placement figures are at SS with 5% OCV and ideal
-clocks, because the clock tree, routing and the sign-off run are not done
-yet.
+`runs/runs.rst`. Timing is sign-off's, with extracted parasitics, 5% OCV
+and 35 ps of setup and 8 ps of hold uncertainty; the clock tree figures
+are the project's clock tree report on the same extracted database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz, 35 ps setup uncertainty | WNS +1.7 ps, TNS 0 after placement (ideal clocks) | r03, commit 5288461 |
-| Register clock | 450 MHz, divided in the block | timed with the core clock in the same run | r03 |
-| Hold at FF, 8 ps uncertainty | no violation | not run (no clock tree) | |
-| Throughput | 230 Gb/s, one probe word per cycle | 230.4 Gb/s | bench `workload`, 80014a7 |
-| Trigger latency, probe pin to cross-trigger pin | at most 6 core cycles | 5 core cycles | bench `workload`, 80014a7 |
-| Insertion delay, skew | 350 ps (420 ps on `clk_reg`), 80 ps | not run (no clock tree) | |
-| Port budgets | 500, 580 and 890 ps | in the SDC; worst port path +1.7 ps | r03 |
-| Aspect ratio, starting utilization | 1.6:1, 52% | 1.595, 52.02% | r03 |
-| Pin sides and south-edge order | probe south, AXI and cross-trigger north | all 17 floorplan checks pass | r03 |
-| Signal layers | M1 to M7, supplies on M8 and M9 | set in the flow, routing not run | |
-| SLVT share | at most 28% of cells | 0% (LVT 21.3%, RVT 78.7%) | r03 |
-| Static IR drop | 2% per rail | 0.50% VDD, 0.79% VSS, vectorless estimate | r03 |
-| Size | about 50,000 placed cells, 6 to 12 engines | 53,670 placed cells at 6 engines, before the clock tree and hold repair | r03 |
-| Late kit ECO | no banned cell, every target met with +10% wire capacitance | not started | |
+| Core clock, setup at SS | 900 MHz | WNS +0.5 ps, TNS 0, in both modes at SS, TT and FF | r08 |
+| Hold at FF | no violation | WNS +4.0 ps at FF, in both modes | r08 |
+| Register clock | 450 MHz, divided in the block | timed with the core clock, in both modes | r08 |
+| Shift mode | 100 MHz, 4.0 ns port budgets | setup +5.3 ns at SS, hold as in functional mode | r08 |
+| Throughput | 230 Gb/s, one probe word per cycle | 230.4 Gb/s | bench `workload`, r08 |
+| Trigger latency, probe pin to cross-trigger pin | at most 6 core cycles | 5 core cycles | bench `workload`, r08 |
+| Insertion delay at SS | 350 ps on `clk`, 420 ps on `clk_reg` (targets 320 and 390) | `clk` 360.2 ps, over its limit; `clk_reg` 341.7 ps | r08 |
+| Skew at SS | 80 ps (target 75) | `clk` 78.7 ps, `clk_reg` 77.5 ps | r08 |
+| Port budgets | 500, 580 and 890 ps from the mean clock arrival | met; port registers within 23.2 ps of the mean | r08 |
+| Aspect ratio, starting utilization | 1.6:1, 52% | 1.595, 52.02% | r08 |
+| Outline at RTL freeze | die area goal | 248.940 x 157.680 um, 39,253 um2 | r08 |
+| Pin sides and south-edge order | probe south, AXI and cross-trigger north | all 17 floorplan checks pass | r08 |
+| Signal layers | M1 to M7, supplies on M8 and M9 | signals M2 to M7; 0 router violations | r08 |
+| DRC | no class of error beyond a stock block's | 16 markers of V6.S.1-2-3 over the inner scenario macros, in pending; 73,620 markers of classes that stock blocks break too | r08 |
+| LVS, equivalence, RTL match, crossings | pass | pass | r08 |
+| Gate-level bench | every run on the synthesized and final netlists | 24 of 24 | r08 |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.4% | r08 |
+| Mutants | 85% over all modules, 70% in control logic | 93% (28 of 30), 100% (20 of 20) | r08 |
+| SLVT share | at most 28% of cells | 0% (LVT 18.8%, RVT 81.2%) | r08 |
+| Power, workload at 900 MHz | | 89.8 mW, 77.3 mW of it in the macros | r08 |
+| Static IR drop | 2% per rail | 0.73% (5.09 mV on VSS), 3.31 mV on VDD | r08 |
+| Size | about 50,000 placed cells | 63,665 placed cells at 6 engines | r08 |
+| Late kit ECO, +10% wire capacitance | every target met | measured on r06: setup -29.6 ps, insertion +10.2 ps, skew +4.2 ps; the margins are not kept yet | r06 |
+| Scan shift through every chain | 8 chains | pass, 4 chains of 915 and 4 of 914 | r08 |
+| Four-state reset | no control output unknown after reset | pass | r08 |
+| North-corner congestion (review R11) | | 26.9% of M6 tracks at most | r06, r08 |
 
-The design is not signed off. No `signoff run` of the whole design has
-been made, and `signoff/pending` lists what the runs so far miss.
+The design is not signed off. The whole `signoff run` of r08 ended with
+SIGNOFF FAIL, 28 checks passed and drc failed; that drc miss and the
+project's own misses (the core clock's insertion at SS and the kit
+update margins) now stand in `signoff/pending` with their figures.
 
 ## Status
 
-The RTL at full size (16 predicates, 6 engines, 14 macros), its
-specification, the reference model and the testbench, the constraints of
-both modes, and the flow from ORFS synthesis through the project's own
-floorplan, scan, power grid and placement stages are in place. The
-figures above are from commit 5288461 (RTL) with the stage scripts of
-commit f6cd0f3, and the bench figures from commit 80014a7.
+The RTL is frozen at commit 3671201 (implementation plan, section RTL
+freeze), with the outline above as its goal on `die_area_um2`. The full
+flow runs from ORFS synthesis through the project's own floorplan, scan,
+power grid, placement, clock tree, global route, single-corner repair,
+detailed route and finish stages to the GDS, and the whole sign-off has
+run on it in both modes at SS, TT and FF. The figures are from run r08,
+the frozen RTL of commit 3671201 taken through the stage scripts of
+commit 82af6aa, and the bench figures from the same sign-off run.
+
+Run r08 was built by `make` from synthesis through the global route; the
+repair rounds, the detailed route, the finish stage and the GDS were then
+run with the stage scripts invoked by hand in the Makefile's order, and
+the sign-off command and the project's checks likewise. One `make -k
+signoff` from a clean checkout, end to end, has not been run yet.
 
 Closed:
 
-- the specification (`doc/interface.rst`, `doc/plan.rst`), integration
-  notes and design review, with the second review's four cases (counter
-  exit predicate, held cross-trigger pulses, phase-qualified command
-  pulses, one pulse and one record for each evaluated sample) settled in
-  the specification, the RTL and the bench;
-- the engine count, 6, from the trial syntheses (r01);
-- placement at 900 MHz within 5% of the period at SS (r03).
+- the specification, integration notes, design review (R1 to R16) and
+  the engine count (6, r01);
+- the testbench at the sign-off bars: all 12 runs pass in about 2.5 s,
+  coverage and mutants as in the table, and the gate-level runs from
+  random starts, after the RTL fix that holds register commands off until
+  the register clock has run after a double reset;
+- the scan chains (8, stitched by placement) with the scan shift
+  simulation, the clock tree with its insertion and skew report, global
+  and detailed routing, fill, the GDS, and a whole sign-off run;
+- RTL freeze, with the outline derived in the implementation plan;
+- the early measure of the late kit update (r06).
 
-Open:
+Open (the first three stand in `signoff/pending` with their figures):
 
-- clock tree, routing, antenna repair, fill, GDS and the full sign-off
-  run in both modes, with the insertion and skew script, the scan shift
-  simulation and the +10% capacitance timing run;
-- RTL freeze and the outline as a locked goal;
-- the late kit ECO;
-- the mutant bar: the bench catches 21 of 30 mutants over all modules
-  (70%, bar 85%) and 19 of 20 in control logic (bar 70%), on commit
-  80014a7. The survivors and the test they call for are listed in
-  `signoff/pending`;
-- coverage, which is required from RTL freeze on.
+- DRC: 16 markers of V6.S.1-2-3 in the deck's sampled windows, over the
+  inner north scenario macros, whose grid joins M5 to M8 with stacked
+  vias and no cut pitch. The grid script needs a cut pitch there, and
+  the back end must run again;
+- the clock tree at SS: `clk` insertion 360.2 ps against 350 ps (the
+  latest sinks are scenario control registers on a leaf buffer that the
+  tree builder placed far from them); TT and FF pass;
+- the margins for the late kit update (implementation plan, section Kit
+  update margins): setup +30 ps, insertion 339 ps and skew 75 ps are not
+  kept yet;
+- one `make -k signoff` from a clean checkout;
+- a timing ECO on the detailed-routed database: tried and given up in
+  this pass (r06), so repair ends at the global route;
+- two mutants survive, above the bar: an inverted clock on one
+  configuration clock gate, which shows only during a load, and the
+  history-read term of `command_hold` stuck open, which only a stale
+  power-up request can show.
 
-The four-state reset simulation (`scripts/four_state.sh`) passes, and
-fails as it should on the deliberately broken bench of
-`tests/faults/four_state_no_register_reset.patch`. The floorplan target
-check (`scripts/check_floorplan.tcl`) was seen to fail on a copy of the
-placed database with one history macro turned to R180 and on a pin file
-with two south pins swapped.
+The project's checks were each seen to fail on a bad input: the
+four-state reset simulation and the scan shift simulation on their
+deliberately broken copies (`tests/faults/`, run by sign-off's faults
+check), the clock tree report on the first trial trees, the final
+target check on the outline of an earlier synthesis, the congestion
+report on a database without global route, the ECO margin script on a
+missing SPEF, and the floorplan check on a turned macro and swapped
+pins.
 
-CI (`.ci/run`) takes about 45 minutes against an aim of 20. In trial
-runs of clean clones at commits 6054fee and 360f3f2, the sign-off part
-(lock, design, bench and mutants) took 41 minutes, most of it in
-building the full design for the bench and for the mutants, and the flow
-through placement with its checks took 20 minutes beside it. The bench
-passed all twelve runs, the mutant check ended open on its pending row,
-and the placed timing, `signoff run --early` and the floorplan check
-passed.
+CI (`.ci/run`) runs `make test`. The sign-off part (lock, design, bench,
+coverage, mutants) took about 17 minutes on this machine in this
+session, and the flow through placement with its checks about 15
+minutes beside it.
 
 ## Documents
 
 | Document | Content |
 |---|---|
 | `doc/interface.rst` | ports, registers, event records, scenario image and every rule seen at the ports |
-| `doc/plan.rst` | the implementation plan: units, pipeline, clocking, floorplan, power grid, clock tree, scan |
+| `doc/plan.rst` | the implementation plan: units, pipeline, clocking, floorplan, power grid, clock tree, scan, routing, timing closure, kit update margins, RTL freeze |
 | `doc/integration.rst` | pin sides and order, clock and reset requirements, port budgets |
 | `doc/design_review.rst` | the review findings, their fixes and the tests that cover them |
 | `runs/runs.rst` | the run table and a record of each run that decided something |
@@ -106,26 +142,31 @@ passed.
 | `sim/` | behavioural models of the three kit macros, written from their Liberty and LEF pins |
 | `model/` | the reference model that the testbench uses as its scoreboard |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the four-state reset simulation, its deliberately broken case, and test inputs |
+| `tests/` | the four-state reset simulation, the scan shift bench, their deliberately broken cases |
 | `constraints/` | the SDC of the functional and shift modes |
-| `flow/` | ORFS synthesis settings, the stage scripts from floorplan to placement, the south-edge pin order |
-| `scripts/` | the project's own checks: floorplan and scan targets, placed timing, four-state reset |
+| `flow/` | ORFS synthesis settings, the stage scripts from floorplan to the final database, the south-edge pin order |
+| `scripts/` | the project's own checks and drawings: floorplan and final targets, timing at one corner, clock tree, congestion, ECO margin, scan shift, four-state reset, layout picture, drop map |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `runs/` | run records |
+| `runs/` | run records and `signoff.csv`, the recorded sign-off figures |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off,
 configured in `signoff/tae.toml`), OpenROAD-flow-scripts in `$FLOW_HOME`
 with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog and `jq`.
+Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), numpy and
+`jq`.
 
 ## Commands
 
 The test command, which `.ci/run` calls, is `make test`. It runs the
-sign-off checks lock, design, bench and mutants, the flow through
-placement, placed timing in both modes, `signoff run --early` on the
-placed database and the floorplan target check. `make` builds through
-placement, `make signoff` runs the whole sign-off, and
-`scripts/four_state.sh` runs the four-state reset simulation. Stages
-are redone when the content of their inputs changes.
+sign-off checks lock, design, bench, coverage and mutants, the flow
+through placement, placed timing in both modes, `signoff run --early` on
+the placed database and the floorplan target check.
+
+`make` builds the final database and the GDS. `make -k signoff` builds
+them and runs `signoff run signoff/tae.toml` and the project's own
+checks (scan shift, four-state reset, clock tree at SS, TT and FF,
+north-corner congestion, final targets). `make eco_margin` times the
+final database again with 10% more wire capacitance. Stages are redone
+when the content of their inputs changes.
