@@ -51,6 +51,6 @@ tracks::
     east pair channel    19.9 x 47.0           5.5   8.1  13.6  10.2  28.3   2.8
     CONGESTION PASS: every north corner layer below 70.0%
 
-The detailed route of this database ended with 0 violations after four
-iterations (26,082, 3,984, 4 and 0), in about 25 minutes on 8 threads,
-and the routed database served for the ECO trial of r06.
+The detailed route of this database ended with 0 violations after seven
+iterations (26,082, 3,984, 3,100, 57, 4, 4 and 0) on 8 threads, and the
+routed database served for the ECO trial of r06.
