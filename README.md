@@ -119,10 +119,10 @@ report on a database without global route, the ECO margin script on a
 missing SPEF, and the floorplan check on a turned macro and swapped
 pins.
 
-CI (`.ci/run`) runs `make test`. The sign-off part (lock, design, bench,
-coverage, mutants) took about 17 minutes on this machine in this
-session, and the flow through placement with its checks about 15
-minutes beside it.
+CI (`.ci/run`) runs `make test`. On this machine the sign-off part
+(lock, design, bench, coverage, mutants) took 9 minutes, and synthesis
+and placement took 14 minutes in this session's runs; the placed checks
+after them were not timed on their own here.
 
 ## Documents
 
