@@ -57,7 +57,8 @@ are the project's clock tree report on the same extracted database.
 The design is not signed off. The whole `signoff run` of r08 ended with
 SIGNOFF FAIL, 28 checks passed and drc failed; that drc miss and the
 project's own misses (the core clock's insertion at SS and the kit
-update margins) now stand in `signoff/pending` with their figures.
+update margins) now stand in `signoff/pending` with their figures. A
+rerun of the drc check alone with that list reports drc as open.
 
 ## Status
 
