@@ -81,11 +81,14 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 
 # Over the inner scenario macros, stacked vias join the M5 straps to
 # the M8 mesh. Two cut rows keep the M6 landing pads short, so they
-# block few of the M6 tracks that cross the macro.
+# block few of the M6 tracks that cross the macro. With the default
+# arrays the V6 cuts of a stack stood 34 nm apart, against the deck's
+# 45 nm (V6.S.1-2-3, 16 markers in r08); at these pitches each of V5,
+# V6 and V7 gets two cuts 48 nm apart.
 define_pdn_grid -name inner -macro -instances $inner -halo $macro_halo -voltage_domains CORE
 add_pdn_stripe -grid inner -layer M5 -width 0.120 -pitch 2.16 -spacing 0.960 -offset 0.540
 add_pdn_connect -grid inner -layers {M4 M5}
-add_pdn_connect -grid inner -layers {M5 M8} -max_rows 2
+add_pdn_connect -grid inner -layers {M5 M8} -max_rows 2 -cut_pitch {0.34 0.08}
 
 pdngen
 
