@@ -131,6 +131,8 @@ INPUTS_5_1_hold   = $(BACKEND_COMMON) flow/scripts/repair_corner.tcl scripts/vie
 INPUTS_5_1_setup  = $(INPUTS_5_1_hold)
 INPUTS_5_1_repair = $(INPUTS_5_1_hold)
 INPUTS_5_2_route  = $(BACKEND_COMMON) flow/scripts/route_detail.tcl
+INPUTS_5_3_vt_setup = $(BACKEND_COMMON) flow/scripts/vt_swap.tcl scripts/views.tcl
+INPUTS_5_3_vt_hold  = $(INPUTS_5_3_vt_setup)
 INPUTS_6_final    = $(BACKEND_COMMON) flow/scripts/finish.tcl
 SETTINGS_4_cts     = $(VERSION_openroad)
 SETTINGS_5_1_grt   = $(VERSION_openroad)
@@ -138,6 +140,8 @@ SETTINGS_5_1_hold  = $(VERSION_openroad)
 SETTINGS_5_1_setup = $(VERSION_openroad)
 SETTINGS_5_1_repair = $(VERSION_openroad)
 SETTINGS_5_2_route = $(VERSION_openroad)
+SETTINGS_5_3_vt_setup = $(VERSION_openroad)
+SETTINGS_5_3_vt_hold  = $(VERSION_openroad)
 SETTINGS_6_final   = $(VERSION_openroad)
 
 FINAL := $(FLOW)/6_final.odb
@@ -170,7 +174,16 @@ $(FLOW)/5_1_repair.odb: $(STAMPS)/5_1_repair.hash $(FLOW)/5_1_setup.odb | $(LOGS
 $(FLOW)/5_2_route.odb: $(STAMPS)/5_2_route.hash $(FLOW)/5_1_repair.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-$(FINAL): $(STAMPS)/6_final.hash $(FLOW)/5_2_route.odb | $(LOGS)
+# Threshold swaps on the routed database: setup at SS, then hold at FF
+$(FLOW)/5_3_vt_setup.odb: $(STAMPS)/5_3_vt_setup.hash $(FLOW)/5_2_route.odb | $(LOGS)
+	TAE_SWAP=setup TAE_SWAP_FROM=$(FLOW)/5_2_route.odb TAE_SWAP_TO=$@ \
+	  $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(LOGS)/5_3_vt_setup.log
+
+$(FLOW)/5_3_vt_hold.odb: $(STAMPS)/5_3_vt_hold.hash $(FLOW)/5_3_vt_setup.odb | $(LOGS)
+	TAE_SWAP=hold TAE_SWAP_FROM=$(FLOW)/5_3_vt_setup.odb TAE_SWAP_TO=$@ \
+	  $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(LOGS)/5_3_vt_hold.log
+
+$(FINAL): $(STAMPS)/6_final.hash $(FLOW)/5_3_vt_hold.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef: $(FINAL) ;
@@ -180,9 +193,9 @@ $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef: $(FINAL) ;
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON       ?= $(or $(PYTHON_EXE),python3)
 VIEW_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach tag,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-CELL_GDS     := $(foreach tag,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+CELL_GDS     := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 $(GDS): $(FINAL) $(FLOW)/6_final.def
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \

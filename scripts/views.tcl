@@ -22,12 +22,16 @@ proc open_gate_view {path folder} {
   return $copy
 }
 
-# Reads the threshold flavours that the database uses, at each kit corner
-# of the list (SS, TT or FF). Several corners are named slow, typical and
-# fast; one corner is read as the only one.
-proc read_cell_views {kits folder} {
+# Reads the threshold flavours that the database uses, and any that
+# extra names (SL, L or R), at each kit corner of the list (SS, TT or
+# FF). Several corners are named slow, typical and fast; one corner is
+# read as the only one.
+proc read_cell_views {kits folder {extra {}}} {
   global platform
   set flavours {}
+  foreach tag $extra {
+    dict set flavours $tag 1
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> tag]} {
       dict set flavours $tag 1

@@ -41,6 +41,25 @@ foreach inst [$block getInsts] {
 utl::report "[llength $macro_pins] macro clock pins taken off the tree."
 
 # ------------------------------------------------------------------
+# Clock gates in LVT
+# ------------------------------------------------------------------
+
+# The RTL's wrapper instantiates the kit's smallest gate in RVT. The
+# tree gets LVT gates of twice the drive, as the clocking plan asks,
+# which took the gated branches and with them every sink about 20 ps
+# earlier at SS in a trial on the placed database of r09.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+utl::report "$gates clock gates are $clock_gate_cell."
+detailed_placement
+
+# ------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------
 
@@ -153,11 +172,7 @@ proc own_leaf_buffer {pin feed name {midway 0}} {
 proc leaf_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $net
-    }
-    set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return $net
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -258,6 +273,71 @@ foreach pattern $early_registers {
     utl::error FLW 703 "$found registers match $pattern, one was expected."
   }
 }
+
+# ------------------------------------------------------------------
+# Registers far from their leaf
+# ------------------------------------------------------------------
+
+# The builder clusters a few registers with a leaf buffer up to 60 um
+# away, and that wire makes the whole leaf late. In a trial on the
+# placed database of r09 the latest sink was a scenario control register
+# 55 um from its leaf. A register farther than the limit moves to the
+# nearest leaf of the same clock, one whose chain of buffers starts at
+# the same net.
+proc register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK"
+    && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]}]
+}
+
+set register_leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [regexp {^clkbuf_(early|macro)_} [[$driver getInst] getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[register_clock $iterm]} {
+      lappend register_leaves [list $net [[leaf_root $net] getName] {*}[[$driver getInst] getLocation]]
+      break
+    }
+  }
+}
+
+set far_limit [dbu $far_register_limit]
+set rehung 0
+foreach leaf $register_leaves {
+  lassign $leaf net root leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    if {![register_clock $iterm]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$distance <= $far_limit} {
+      continue
+    }
+    set best $net
+    set best_distance $distance
+    foreach other $register_leaves {
+      lassign $other other_net other_root other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_root eq $root && $other_distance < $best_distance} {
+        set best $other_net
+        set best_distance $other_distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr rehung
+      utl::report [format "Register %s moved from %s to %s, %.1f um from its leaf, before %.1f um." \
+        [[$iterm getInst] getName] [$net getName] [$best getName] [microns $best_distance] [microns $distance]]
+    }
+  }
+}
+utl::report "$rehung registers moved to a nearer leaf."
 
 write_stage 4_1_tree
 

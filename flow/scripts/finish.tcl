@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
 
-read_stage 5_2_route
+read_stage 5_3_vt_hold
 set ::clock_tree_built 1
 read_constraints
 set_layer_parasitics

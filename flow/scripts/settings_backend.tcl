@@ -3,9 +3,14 @@
 # Clock tree, route and fill settings
 # ------------------------------------------------------------------
 
-# Clock tree, LVT buffers
+# Clock tree, LVT buffers and gates
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_buffers       {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_gate_cell     ICGx2_ASAP7_75t_L
+
+# Registers farther than this from their leaf buffer move to a nearer
+# leaf, um
+set far_register_limit  30
 
 # Register clock gate, moved ahead of its delay buffers after the tree
 set register_clock_gate u_clock_reset.u_reg_gate.u_cell
@@ -39,3 +44,9 @@ set early_registers     {u_clock_reset.core_rst_axi* u_clock_reset.phase_out*}
 # Repair margins of the single-corner rounds at global route, ps
 set corner_hold_margin  5
 set corner_setup_margin 30
+
+# Threshold swaps on the routed database: the setup margin at SS and
+# the hold margin at FF, ps, and the most passes of the setup round
+set vt_swap_margin      35
+set vt_hold_margin      2
+set vt_swap_passes      6

@@ -53,7 +53,7 @@ endmodule
 // Clock gate
 // ------------------------------------------------------------------
 
-module ICGx1_ASAP7_75t_R (
+module ICGx2_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,
