@@ -430,7 +430,11 @@ Over the inner scenario macros the M5 straps are joined to the M8 mesh by
 stacked vias with two rows of cuts. Their M6 landing pads are short, so
 the M6 tracks over those macros stay free for the outer macros' wires.
 The vias between M6 and M7 stand 0.078 um apart and those between M8 and
-M9 0.114 um apart, as the kit's cut spacing requires.
+M9 0.114 um apart, as the kit's cut spacing requires. The stacks over
+the inner scenario macros are drawn at a cut pitch of 0.34 um by
+0.08 um, which puts each of V5, V6 and V7 in two cuts 48 nm apart. The
+default arrays of run r08 put V6 cuts 34 nm apart, and the deck, which
+asks for 45 nm, marked 16 of them.
 
 Derivation
 ----------
@@ -507,7 +511,9 @@ One tree serves both clocks, built by the flow's tree builder from LVT
 buffers (BUFx8, BUFx12 and BUFx16f) with the clock wires estimated at
 the M5 resistance. The builder splits the core clock into a register
 branch and a branch for the 43 clock gates, and balances the gate inputs
-against the registers with delay buffers. The sinks are given below.
+against the registers with delay buffers. The RTL's clock gate wrapper
+instantiates ICGx1 in RVT, and the tree stage replaces every gate with
+ICGx2 in LVT before the build. The sinks are given below.
 
 ================================ ======= ======================================
 Sinks                            Count   Clock
@@ -519,7 +525,7 @@ Macro clock pins                 14      ``clk``
 Event FIFO read clock pins       2       ``clk_reg``
 ================================ ======= ======================================
 
-Four steps follow the build.
+Five steps follow the build.
 
 * The builder treats the register clock gate ``u_clock_reset.u_reg_gate``
   as a sink and delays its input to the arrival of a register, about
@@ -541,6 +547,10 @@ Four steps follow the build.
   Each gets a leaf buffer of its own, fed two levels above its leaf and
   placed halfway to it, which clocks it about 70 ps ahead of the mean.
   Both are listed as clocked apart in the sign-off configuration.
+* A register more than 30 um from its leaf buffer moves to the nearest
+  leaf of the same clock. The builder clusters a few registers with a
+  leaf far from them, and the long wire makes every sink of that leaf
+  late.
 * Port budgets are read again with propagated clocks, and setup and hold
   are repaired at SS and FF together.
 

@@ -33,21 +33,27 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
 }
 read_cell_views $corner [file join $flow_dir liberty] SL
 
+# OpenSTA times with the extracted wires only once they are read back.
+# The constraints come after them, because the port budgets count from
+# the mean register arrival.
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set ::clock_tree_built 1
-read_sdc [file join $root constraints tae_func.sdc]
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file join $flow_dir $stage.spef]
+read_spef [file join $flow_dir $stage.spef]
+
+set ::clock_tree_built 1
+read_sdc [file join $root constraints tae_func.sdc]
 
 # ------------------------------------------------------------------
 # Candidates
 # ------------------------------------------------------------------
 
-# Logic cells of a path, without registers, clock gates and the cells
-# of the clock network
+# Logic cells of a path, without registers, clock gates, the cells of
+# the clock network and cells that drive a scan input, whose shift hold
+# this round does not time
 proc path_cells {path_end} {
   set cells {}
   foreach point [get_property $path_end points] {
@@ -61,10 +67,18 @@ proc path_cells {path_end} {
       continue
     }
     set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue
     }
-    lappend cells $inst
+    set scan 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set scan 1
+      }
+    }
+    if {!$scan} {
+      lappend cells $inst
+    }
   }
   return $cells
 }
@@ -163,7 +177,7 @@ set slvt 0
 set logic 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst getMaster] isBlock || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     continue
   }
   incr logic
