@@ -249,12 +249,14 @@ foreach entry $macro_pins {
 # ------------------------------------------------------------------
 
 # The AXI ready gates and s_axi_phase launch on clk into output budgets
-# of 221 ps, counted from the mean register arrival. At a leaf their
-# registers come 45 ps after that mean, so each gets a leaf buffer of
-# its own, fed two levels above its leaf and placed halfway to it, which
-# is about 70 ps earlier at SS. Wired straight to that net, a register
-# had a clock slew of 113 ps. Their inputs come from registers at leaf
-# level and meet hold easily.
+# of 221 ps, counted from the mean register arrival. Each register gets
+# a leaf buffer of its own, fed some levels above its leaf and placed
+# halfway to it. Wired straight to that net, a register had a clock slew
+# of 113 ps. Fed two levels up, the ready gates' register was clocked
+# at 298 ps at SS in r09, no earlier than most registers, and the ready
+# outputs kept 19.5 ps of setup slack after the threshold swaps of r10,
+# short of the 30 ps margin for the kit update. Their inputs come from
+# registers at leaf level and meet hold easily.
 set early_buffers 0
 foreach pattern $early_registers {
   set found 0
@@ -263,7 +265,7 @@ foreach pattern $early_registers {
       continue
     }
     set clock_pin [$inst findITerm CLK]
-    set feed [levels_above [$clock_pin getNet] 2]
+    set feed [levels_above [$clock_pin getNet] $early_register_levels]
     own_leaf_buffer $clock_pin $feed "clkbuf_early_$early_buffers" 1
     incr early_buffers
     utl::report "Register [$inst getName] on its own leaf buffer, fed from [$feed getName]."

@@ -38,8 +38,9 @@ foreach flavour $vt_names {
 }
 
 # Registers that launch into the 221 ps output budgets, clocked from
-# above the leaves
+# this many levels above their leaves
 set early_registers     {u_clock_reset.core_rst_axi* u_clock_reset.phase_out*}
+set early_register_levels 3
 
 # Repair margins of the single-corner rounds at global route, ps
 set corner_hold_margin  5
