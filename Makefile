@@ -131,6 +131,7 @@ INPUTS_5_1_hold   = $(BACKEND_COMMON) flow/scripts/repair_corner.tcl scripts/vie
 INPUTS_5_1_setup  = $(INPUTS_5_1_hold)
 INPUTS_5_1_repair = $(INPUTS_5_1_hold)
 INPUTS_5_2_route  = $(BACKEND_COMMON) flow/scripts/route_detail.tcl
+INPUTS_5_2_extract  = flow/scripts/extract.tcl scripts/views.tcl
 INPUTS_5_3_vt_setup = $(BACKEND_COMMON) flow/scripts/vt_swap.tcl scripts/views.tcl
 INPUTS_5_3_vt_hold  = $(INPUTS_5_3_vt_setup)
 INPUTS_6_final    = $(BACKEND_COMMON) flow/scripts/finish.tcl
@@ -140,6 +141,7 @@ SETTINGS_5_1_hold  = $(VERSION_openroad)
 SETTINGS_5_1_setup = $(VERSION_openroad)
 SETTINGS_5_1_repair = $(VERSION_openroad)
 SETTINGS_5_2_route = $(VERSION_openroad)
+SETTINGS_5_2_extract  = $(VERSION_openroad)
 SETTINGS_5_3_vt_setup = $(VERSION_openroad)
 SETTINGS_5_3_vt_hold  = $(VERSION_openroad)
 SETTINGS_6_final   = $(VERSION_openroad)
@@ -174,13 +176,20 @@ $(FLOW)/5_1_repair.odb: $(STAMPS)/5_1_repair.hash $(FLOW)/5_1_setup.odb | $(LOGS
 $(FLOW)/5_2_route.odb: $(STAMPS)/5_2_route.hash $(FLOW)/5_1_repair.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# Threshold swaps on the routed database: setup at SS, then hold at FF
-$(FLOW)/5_3_vt_setup.odb: $(STAMPS)/5_3_vt_setup.hash $(FLOW)/5_2_route.odb | $(LOGS)
-	TAE_SWAP=setup TAE_SWAP_FROM=$(FLOW)/5_2_route.odb TAE_SWAP_TO=$@ \
+# Threshold swaps on the routed database, on its extracted wires: setup
+# at SS, then hold at FF
+ROUTE_SPEF := $(FLOW)/5_2_route.spef
+
+$(ROUTE_SPEF): $(STAMPS)/5_2_extract.hash $(FLOW)/5_2_route.odb | $(LOGS)
+	TAE_EXTRACT_FROM=$(FLOW)/5_2_route.odb TAE_EXTRACT_TO=$@ \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/5_2_extract.log
+
+$(FLOW)/5_3_vt_setup.odb: $(STAMPS)/5_3_vt_setup.hash $(FLOW)/5_2_route.odb $(ROUTE_SPEF) | $(LOGS)
+	TAE_SWAP=setup TAE_SWAP_FROM=$(FLOW)/5_2_route.odb TAE_SWAP_TO=$@ TAE_SWAP_SPEF=$(ROUTE_SPEF) \
 	  $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(LOGS)/5_3_vt_setup.log
 
-$(FLOW)/5_3_vt_hold.odb: $(STAMPS)/5_3_vt_hold.hash $(FLOW)/5_3_vt_setup.odb | $(LOGS)
-	TAE_SWAP=hold TAE_SWAP_FROM=$(FLOW)/5_3_vt_setup.odb TAE_SWAP_TO=$@ \
+$(FLOW)/5_3_vt_hold.odb: $(STAMPS)/5_3_vt_hold.hash $(FLOW)/5_3_vt_setup.odb $(ROUTE_SPEF) | $(LOGS)
+	TAE_SWAP=hold TAE_SWAP_FROM=$(FLOW)/5_3_vt_setup.odb TAE_SWAP_TO=$@ TAE_SWAP_SPEF=$(ROUTE_SPEF) \
 	  $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(LOGS)/5_3_vt_hold.log
 
 $(FINAL): $(STAMPS)/6_final.hash $(FLOW)/5_3_vt_hold.odb | $(LOGS)

@@ -8,7 +8,7 @@
 # short of the margin to SLVT. The hold round at FF puts the swapped
 # cells of a path that then misses hold back in their own flavour.
 # TAE_SWAP names the round (setup or hold), TAE_SWAP_FROM and
-# TAE_SWAP_TO the databases. Each round extracts the routed wires.
+# TAE_SWAP_TO the databases, TAE_SWAP_SPEF the routed wires.
 set round    $::env(TAE_SWAP)
 set source   $::env(TAE_SWAP_FROM)
 set target   $::env(TAE_SWAP_TO)
@@ -33,16 +33,14 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
 }
 read_cell_views $corner [file join $flow_dir liberty] SL
 
-# OpenSTA times with the extracted wires only once they are read back.
-# The constraints come after them, because the port budgets count from
-# the mean register arrival.
+# The wires come from the routed database's SPEF, written by a session
+# of its own, because the extraction rewrites the wires it runs on. The
+# constraints come after them, because the port budgets count from the
+# mean register arrival.
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [file join $flow_dir $stage.spef]
-read_spef [file join $flow_dir $stage.spef]
+read_spef $::env(TAE_SWAP_SPEF)
 
 set ::clock_tree_built 1
 read_sdc [file join $root constraints tae_func.sdc]
