@@ -27,7 +27,12 @@ read_db $database
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] views.tcl]
-read_cell_views $corner [file join [file dirname $database] liberty]
+# Sessions that run side by side each need their own view copies
+set views [file join [file dirname $database] liberty]
+if {[info exists ::env(TAE_LIBERTY)]} {
+  set views $::env(TAE_LIBERTY)
+}
+read_cell_views $corner $views
 set spef [expr {[info exists ::env(TAE_SPEF)] ? $::env(TAE_SPEF) : ""}]
 set parasitics [read_parasitics $spef]
 
@@ -100,6 +105,21 @@ foreach pin $sinks {
 # Report
 # ------------------------------------------------------------------
 
+# The registers that the tree clocks early on purpose, for their output
+# budgets, are reported apart and left out of the skew
+source [file join [file dirname [info script]] .. flow scripts settings.tcl]
+source [file join [file dirname [info script]] .. flow scripts settings_backend.tcl]
+
+proc offset_sink {name} {
+  global early_registers
+  foreach pattern $early_registers {
+    if {[string match $pattern/CLK $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set failures {}
 if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] sinks see no propagated clock, first [lindex $unclocked 0]"
@@ -112,16 +132,25 @@ foreach clock {clk clk_reg} {
     continue
   }
   set sorted [lsort -real -index 0 [dict get $arrivals $clock]]
-  set early [lindex $sorted 0]
+  set balanced {}
+  set offsets {}
+  foreach entry $sorted {
+    if {[offset_sink [lindex $entry 1]]} {
+      lappend offsets $entry
+    } else {
+      lappend balanced $entry
+    }
+  }
+  set early [lindex $balanced 0]
   set late  [lindex $sorted end]
-  set skew  [expr {[lindex $late 0] - [lindex $early 0]}]
+  set skew  [expr {[lindex [lindex $balanced end] 0] - [lindex $early 0]}]
   puts [format "%-8s %6d %9.1f %9.1f %9.1f %7s  %s" $clock [llength $sorted] \
     [lindex $early 0] [lindex $late 0] $skew [dict get $insertion_limit $clock]/$skew_limit [lindex $late 1]]
   puts [format "%-8s %6s %9s %9s %9s %7s  earliest %s" "" "" "" "" "" "" [lindex $early 1]]
-  foreach group {registers macros} {
+  foreach group {registers macros offset} {
     set times {}
-    foreach entry $sorted {
-      if {([lindex $entry 1] in $macro_sinks) == ($group eq "macros")} {
+    foreach entry [expr {$group eq "offset" ? $offsets : $balanced}] {
+      if {$group eq "offset" || ([lindex $entry 1] in $macro_sinks) == ($group eq "macros")} {
         lappend times [lindex $entry 0]
       }
     }

@@ -52,9 +52,9 @@ for variant in base raised; do
   file=$spef
   [ "$variant" = raised ] && file=$work/raised.spef
   for corner in SS FF; do
-    TAE_DB=$database TAE_SPEF=$file TAE_CORNER=$corner TAE_MODE=func \
+    TAE_DB=$database TAE_SPEF=$file TAE_CORNER=$corner TAE_MODE=func TAE_LIBERTY=$work/liberty_timing_$corner \
       openroad -exit -no_init -threads 4 scripts/timing_corner.tcl > "$work/timing_${variant}_$corner.log" 2>&1 &
-    TAE_DB=$database TAE_SPEF=$file TAE_CORNER=$corner \
+    TAE_DB=$database TAE_SPEF=$file TAE_CORNER=$corner TAE_LIBERTY=$work/liberty_tree_$corner \
       openroad -exit -no_init -threads 4 scripts/clock_tree_report.tcl > "$work/tree_${variant}_$corner.log" 2>&1 &
   done
   wait

@@ -15,7 +15,12 @@ set corner   $::env(TAE_CORNER)
 read_db $database
 
 source [file join [file dirname [info script]] views.tcl]
-read_cell_views $corner [file join [file dirname $database] liberty]
+# Sessions that run side by side each need their own view copies
+set views [file join [file dirname $database] liberty]
+if {[info exists ::env(TAE_LIBERTY)]} {
+  set views $::env(TAE_LIBERTY)
+}
+read_cell_views $corner $views
 set spef [expr {[info exists ::env(TAE_SPEF)] ? $::env(TAE_SPEF) : ""}]
 set parasitics [read_parasitics $spef]
 
