@@ -511,9 +511,9 @@ One tree serves both clocks, built by the flow's tree builder from LVT
 buffers (BUFx8, BUFx12 and BUFx16f) with the clock wires estimated at
 the M5 resistance. The builder splits the core clock into a register
 branch and a branch for the 43 clock gates, and balances the gate inputs
-against the registers with delay buffers. The RTL's clock gate wrapper
-instantiates ICGx1 in RVT, and the tree stage replaces every gate with
-ICGx2 in LVT before the build. The sinks are given below.
+against the registers with delay buffers. Clock buffers and clock gates
+are LVT. The RTL's clock gate wrapper instantiates ICGx1 in RVT, so the
+tree stage replaces every gate with ICGx2 in LVT before the build. The sinks are given below.
 
 ================================ ======= ======================================
 Sinks                            Count   Clock
@@ -544,9 +544,12 @@ Five steps follow the build.
 * The register of the AXI ready gates' reset copy and the
   ``s_axi_phase`` register launch on ``clk`` into the 221 ps left by the
   890 ps output budgets, which count from the mean register arrival.
-  Each gets a leaf buffer of its own, fed two levels above its leaf and
-  placed halfway to it, which clocks it about 70 ps ahead of the mean.
-  Both are listed as clocked apart in the sign-off configuration.
+  Each gets a leaf buffer of its own, fed three levels above its leaf
+  and placed halfway to it, which clocks it about 70 ps ahead of the
+  mean. Both are listed as clocked apart in the sign-off configuration,
+  and the clock tree report gives them as a group of their own, outside
+  the skew. Fed two levels up, in r09, they were no earlier than most
+  registers.
 * A register more than 30 um from its leaf buffer moves to the nearest
   leaf of the same clock. The builder clusters a few registers with a
   leaf far from them, and the long wire makes every sink of that leaf
@@ -573,12 +576,24 @@ The ``clk`` insertion is inside its limit but 25 ps over the target.
 Larger sink clusters (50 sinks, 60 um) made it worse (389 ps) in a trial
 of the same run, so the builder's own clustering is kept.
 
-On the extracted final database of run r08 the core clock reaches its
-sinks at SS in 281.6 to 360.2 ps (skew 78.7 ps) and the register clock in
-264.3 to 341.7 ps (77.5 ps). The 360.2 ps is over the 350 ps limit; TT
-(274.3 ps) and FF (227.4 ps) pass. The latest sinks are scenario control
-registers on a leaf buffer that the builder placed far from them, and
-the placement estimate of r04 read them about 15 ps early.
+On the extracted final database of run r08 the core clock reached its
+sinks at SS in up to 360.2 ps, over the 350 ps limit. The latest sinks
+were scenario control registers on a leaf buffer far from them. The LVT
+gates and the move of far registers (trials in run r09) brought the
+tree of run r11 to the figures below, on its extracted final database.
+
+=========== ====== ============== ============== ========== ==============
+Clock       Corner Earliest (ps)  Latest (ps)    Skew (ps)  Early group
+=========== ====== ============== ============== ========== ==============
+``clk``     SS     263.3          336.9          73.7       221.1 ps
+``clk_reg`` SS     248.5          323.8          75.4
+``clk``     TT     195.4          256.8          61.5       163.7 ps
+``clk``     FF     157.6          213.0          55.4       132.2 ps
+=========== ====== ============== ============== ========== ==============
+
+The earliest ``clk_reg`` sinks are the event FIFO read clock pins, which
+hang two levels above the leaves. Sign-off's own figure of clock skew,
+106.7 ps, counts the two early registers.
 
 Scan
 ====
@@ -646,11 +661,30 @@ final database equal sign-off's.
 Three repair rounds with one corner loaded therefore follow the global
 route, all on global-route parasitics: hold at FF with a 5 ps margin,
 setup at SS with a 30 ps margin, and hold at FF again, because the setup
-round can speed up a path that the first hold round fixed (r07). The setup margin is wide
-because the engine counter paths that missed by up to 9.4 ps after
-extraction in r06 passed by more than 10 ps on those parasitics. A timing ECO on the detailed-routed
-database was tried and given up for now, because its incremental
-detailed route did not converge (run record r06).
+round can speed up a path that the first hold round fixed (r07). The
+setup margin is wide because the engine counter paths that missed by up
+to 9.4 ps after extraction in r06 passed by more than 10 ps on those
+parasitics.
+
+The detailed-routed database is then timed on its extracted wires, with
+one corner loaded, and its last setup misses are mended by threshold
+swaps, which need no new routing because the flavours of a cell share
+one layout. Every logic cell of a path with less than 35 ps of setup
+slack at SS moves to SLVT, in passes until no such path has a cell left
+to swap. Registers, clock gates, the clock network and cells that drive
+a scan input keep their flavour. A hold round at FF then puts a swapped
+cell back in its own flavour wherever its path has less than 2 ps of
+hold slack. The 35 ps cover the 30 ps setup margin of the kit update
+below, and the swaps stay far under the 28% SLVT share. On the routed
+database of r09 this took the worst setup slack from -8.7 ps to
++10.7 ps with 426 cells (0.7%), and left three paths short of the
+margin: the AXI ready outputs, whose cells were all swapped already.
+With their register clocked three levels above its leaf, run r11
+swapped 280 cells (0.4%) and reached +42.1 ps on every path.
+
+A timing ECO that adds cells to the detailed-routed database was tried
+and given up for now, because its incremental detailed route did not
+converge (run record r06).
 
 Kit update margins
 ==================
@@ -687,8 +721,23 @@ Hold at FF                  no margin beyond the limit, since hold gains
 Skew at SS                  at most 75 ps (limit 80 ps less 5 ps)
 =========================== ==============================================
 
-The first routed database keeps none of the three clock margins and no
-setup margin, so the ECO of the kit update needs them first.
+The first routed database kept none of the three clock margins and no
+setup margin. Run r11 keeps all but the ``clk_reg`` skew, which is
+0.4 ps over its margin because the event FIFO read clock pins come early
+by design. Timed again with 10% more wire capacitance, r11 stays inside
+every limit.
+
+=========================== ========== ============ ========== =========
+Quantity                    r11        +10% wire    Change     Margin
+                                       capacitance             kept
+=========================== ========== ============ ========== =========
+Setup WNS at SS             +42.1 ps   +20.8 ps     -21.3 ps   yes
+Hold WNS at FF              +4.4 ps    +4.6 ps      +0.2 ps    yes
+``clk`` insertion at SS     336.9 ps   346.6 ps     +9.7 ps    yes
+``clk`` skew at SS          73.7 ps    77.2 ps      +3.5 ps    yes
+``clk_reg`` insertion at SS 323.8 ps   332.1 ps     +8.3 ps    yes
+``clk_reg`` skew at SS      75.4 ps    77.9 ps      +2.5 ps    no
+=========================== ========== ============ ========== =========
 
 RTL freeze
 ==========

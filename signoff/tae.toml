@@ -125,3 +125,12 @@ patch   = "tests/faults/scan_chain_swap.patch"
 command = "scripts/scan_shift.sh build/flow/6_final.odb"
 says    = "first wrong flip-flop at position 100"
 needs   = ["build/flow/6_final.odb"]
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# 52% starting utilization at 1.6:1 on the scan netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 39253.0
