@@ -275,5 +275,5 @@ The port check is run on its own by ``scripts/views/check_ports.sh
 DATABASE VIEWS``. Its fault case, run by sign-off in a copy of the
 project, drops ``probe_valid`` from the frozen LEF and must fail::
 
-    tclsh tests/faults/views_dropped_port.tcl
+    tclsh tests/cases/views_dropped_port.tcl
     scripts/views/check_ports.sh build/flow/6_final.odb build/views/frozen

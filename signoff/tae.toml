@@ -16,13 +16,13 @@ gds   = "build/flow/6_final.gds"
 
 # The four-state reset simulation with the register reset never asserted
 [[fault]]
-patch   = "tests/faults/four_state_no_register_reset.patch"
+patch   = "tests/cases/four_state_no_register_reset.patch"
 command = "scripts/four_state.sh"
 says    = "FOUR-STATE FAIL"
 
 # Two flip-flops of one chain swap their shift inputs in the netlist
 [[fault]]
-patch   = "tests/faults/scan_chain_swap.patch"
+patch   = "tests/cases/scan_chain_swap.patch"
 command = "scripts/scan_shift.sh build/flow/6_final.odb"
 says    = "first wrong flip-flop at position 100"
 needs   = ["build/flow/6_final.odb"]
@@ -30,7 +30,7 @@ needs   = ["build/flow/6_final.odb"]
 # The plan's lead of the early registers set to 20 ps, against about
 # 70 ps built
 [[fault]]
-patch   = "tests/faults/early_offset_plan.patch"
+patch   = "tests/cases/early_offset_plan.patch"
 command = "TAE_DB=build/flow/6_final.odb TAE_SPEF=build/flow/6_final.spef TAE_CORNER=SS openroad -exit -no_init scripts/clock_tree_report.tcl"
 says    = "CLOCK TREE FAIL SS"
 needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
@@ -38,7 +38,7 @@ needs   = ["build/flow/6_final.odb", "build/flow/6_final.spef"]
 # The hand-off abstract with the pin probe_valid cut out
 [[fault]]
 name    = "views_dropped_port"
-build   = "tclsh tests/faults/views_dropped_port.tcl"
+build   = "tclsh tests/cases/views_dropped_port.tcl"
 command = "scripts/views/check_ports.sh build/flow/6_final.odb build/views/frozen"
 says    = "VIEWS PORTS FAIL"
 needs   = ["build/flow/6_final.odb", "build/views/frozen/tae.lef", "build/views/frozen/tae.v",

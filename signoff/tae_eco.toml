@@ -73,12 +73,12 @@ needs   = ["build/flow/6_final.odb", "build/eco/7_eco_final.odb", "build/kit/ban
 
 # The derived extraction rules with M8 raised as well
 [[fault]]
-patch   = "tests/faults/kit_rules_m8_raised.patch"
+patch   = "tests/cases/kit_rules_m8_raised.patch"
 command = "make kit_check"
 says    = "KIT CHECK FAIL"
 
 # The multi-level and-or-invert gates left out of the ban
 [[fault]]
-patch   = "tests/faults/kit_ban_multi_level_missed.patch"
+patch   = "tests/cases/kit_ban_multi_level_missed.patch"
 command = "make kit_check"
 says    = "KIT CHECK FAIL"

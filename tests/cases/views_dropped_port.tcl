@@ -6,7 +6,7 @@
 # Deliberate test bug: the pin probe_valid is cut out of the frozen
 # abstract, so the port check must fail. Run it in a copy of the
 # project, never in the checkout itself:
-#   tclsh tests/faults/views_dropped_port.tcl
+#   tclsh tests/cases/views_dropped_port.tcl
 #   scripts/views/check_ports.sh build/flow/6_final.odb build/views/frozen
 set target build/views/frozen
 

@@ -125,7 +125,7 @@ Open:
 The project's checks were each seen to fail on a bad input: the
 four-state reset and scan shift simulations, the clock tree report's
 early register lead, the view port check, the kit check and the banned
-instance check on the deliberately broken copies of `tests/faults/`, run
+instance check on the deliberately broken copies of `tests/cases/`, run
 by sign-off's faults check; the clock tree report on the first trial
 trees and on r09, the final target check on the outline of an earlier
 synthesis, the congestion report on a database without global route,
