@@ -30,7 +30,8 @@ VERSION_openroad  = openroad $(shell openroad -version 2>/dev/null | tail -1)
 STAGE_COMMON := flow/scripts/setup.tcl flow/scripts/settings.tcl constraints/tae_func.sdc
 
 .PHONY: all synth floorplan place cts route final signoff signoff_run scan_shift four_state \
-  clock_tree congestion final_targets eco_margin size_by_unit test bench timing early targets clean FORCE
+  clock_tree congestion final_targets eco_margin size_by_unit test bench timing early targets \
+  clean FORCE
 
 all: final
 
@@ -125,7 +126,9 @@ $(PLACED): $(STAMPS)/3_place.hash $(FLOW)/2_4_pdn.odb | $(LOGS)
 
 BACKEND_COMMON := $(STAGE_COMMON) flow/scripts/settings_backend.tcl
 
-INPUTS_4_cts      = $(BACKEND_COMMON) flow/scripts/cts.tcl
+INPUTS_4_1_tree   = $(BACKEND_COMMON) flow/scripts/cts.tcl
+INPUTS_4_2_scan   = $(BACKEND_COMMON) flow/scripts/scan_order.tcl scripts/views.tcl constraints/tae_shift.sdc
+INPUTS_4_cts      = $(BACKEND_COMMON) flow/scripts/cts_repair.tcl
 INPUTS_5_1_grt    = $(BACKEND_COMMON) flow/scripts/route_global.tcl
 INPUTS_5_1_hold   = $(BACKEND_COMMON) flow/scripts/repair_corner.tcl scripts/views.tcl
 INPUTS_5_1_setup  = $(INPUTS_5_1_hold)
@@ -135,6 +138,8 @@ INPUTS_5_2_extract  = flow/scripts/extract.tcl scripts/views.tcl
 INPUTS_5_3_vt_setup = $(BACKEND_COMMON) flow/scripts/vt_swap.tcl scripts/views.tcl
 INPUTS_5_3_vt_hold  = $(INPUTS_5_3_vt_setup)
 INPUTS_6_final    = $(BACKEND_COMMON) flow/scripts/finish.tcl
+SETTINGS_4_1_tree  = $(VERSION_openroad)
+SETTINGS_4_2_scan  = $(VERSION_openroad)
 SETTINGS_4_cts     = $(VERSION_openroad)
 SETTINGS_5_1_grt   = $(VERSION_openroad)
 SETTINGS_5_1_hold  = $(VERSION_openroad)
@@ -153,8 +158,16 @@ cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_2_route.odb
 final: $(GDS)
 
-$(FLOW)/4_cts.odb: $(STAMPS)/4_cts.hash $(PLACED) | $(LOGS)
-	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+$(FLOW)/4_1_tree.odb: $(STAMPS)/4_1_tree.hash $(PLACED) | $(LOGS)
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_1_tree.log
+
+# The chains are stitched again by clock leaf, with the fast corner alone
+$(FLOW)/4_2_scan.odb: $(STAMPS)/4_2_scan.hash $(FLOW)/4_1_tree.odb | $(LOGS)
+	TAE_ORDER_FROM=$(FLOW)/4_1_tree.odb TAE_ORDER_TO=$@ \
+	  $(OPENROAD) flow/scripts/scan_order.tcl 2>&1 | tee $(LOGS)/4_2_scan.log
+
+$(FLOW)/4_cts.odb: $(STAMPS)/4_cts.hash $(FLOW)/4_2_scan.odb | $(LOGS)
+	$(OPENROAD) flow/scripts/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 $(FLOW)/5_1_grt.odb: $(STAMPS)/5_1_grt.hash $(FLOW)/4_cts.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/route_global.tcl 2>&1 | tee $(LOGS)/5_1_grt.log

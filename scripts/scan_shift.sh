@@ -36,7 +36,7 @@ status=0
 SCAN_DATABASE="$database" SCAN_WORK="$work" \
   openroad -exit -no_init -threads "$threads" "$root/tests/scan/scan_netlist.tcl" \
   > "$work/scan_netlist.log" 2>&1 || status=$?
-grep '^Chain\|^Off' "$work/scan_netlist.log" || true
+grep '^Chain\|^All\|^Off' "$work/scan_netlist.log" || true
 
 summary=""
 if [ -s "$work/chains.txt" ]; then

@@ -172,7 +172,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set position 0
   foreach inst $flops hop [lrange $hops 0 end-1] {
     set parity [expr {($parity + $hop + 1) % 2}]
-    lappend positions [list $chain $position $parity [clock_source $inst] [verilog_name $inst]]
+    lappend positions [list $chain $position $parity [clock_source $inst] [verilog_name $inst] \
+      [[[$inst findITerm CLK] getNet] getName]]
     incr position
   }
   set parity [expr {($parity + [lindex $hops end]) % 2}]
@@ -229,21 +230,36 @@ close $file
 # Summary
 # ------------------------------------------------------------------
 
-# Neighbours on different clock branches only see the gate delay as
-# skew in shift mode, so they are counted, not failed
+# Neighbours on different clock branches or leaves see skew in shift
+# mode, so they are counted, not failed. A branch is the clock gate or
+# port, a leaf the clock net at the flip-flop.
 set changes [lrepeat $chains 0]
+set leaf_changes [lrepeat $chains 0]
 set previous {}
+set previous_leaf {}
 foreach entry $positions {
-  lassign $entry chain position parity clock
+  lassign $entry chain position parity clock name leaf
   if {$position > 0 && $clock ne $previous} {
     lset changes $chain [expr {[lindex $changes $chain] + 1}]
   }
+  if {$position > 0 && $leaf ne $previous_leaf} {
+    lset leaf_changes $chain [expr {[lindex $leaf_changes $chain] + 1}]
+  }
   set previous $clock
+  set previous_leaf $leaf
 }
 for {set chain 0} {$chain < $chains} {incr chain} {
-  utl::report [format "Chain %d: %4d flip-flops, scan_out %s, %3d clock branch changes" $chain \
-    [lindex $lengths $chain] [expr {[lindex $out_parities $chain] ? "inverted" : "true"}] \
-    [lindex $changes $chain]]
+  utl::report [format "Chain %d: %4d flip-flops, scan_out %s, %4d clock branch changes, %4d leaf changes" \
+    $chain [lindex $lengths $chain] [expr {[lindex $out_parities $chain] ? "inverted" : "true"}] \
+    [lindex $changes $chain] [lindex $leaf_changes $chain]]
+}
+utl::report [format "All chains: %d hops, %d clock branch changes, %d leaf changes" \
+  [expr {[tcl::mathop::+ {*}$lengths] - $chains}] [tcl::mathop::+ {*}$changes] [tcl::mathop::+ {*}$leaf_changes]]
+
+# Chains stay balanced to within one flip-flop
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest - $shortest > 1} {
+  utl::error FLW 1113 "Chains of $shortest to $longest flip-flops are not balanced within one."
 }
 utl::report "Off the chains: [llength $other_flops] reset synchronizer flip-flops."
 
