@@ -29,14 +29,17 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 # ------------------------------------------------------------------
-# Legalization and timing repair at SS and FF
+# Legalization and setup repair at SS
 # ------------------------------------------------------------------
+
+# Hold waits for the rounds at global route, which time FF alone. With
+# both corners loaded here, hold repair at a 12 ps margin put 6,554
+# buffers in r17.
 
 detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 optimize_mirroring
 check_placement -verbose

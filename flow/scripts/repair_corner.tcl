@@ -37,7 +37,15 @@ read_sdc [file join $root constraints tae_func.sdc]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+# Hold repair may use the kit's delay cells, which give two to three
+# times the delay of a BUFx2 for the area at FF. The first round takes
+# every hold repair of the flow, so its budget is wider.
+set hold_delay_cells  {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set corner_hold_share 8
 set_dont_use $dont_use_cells
+if {$round eq "hold"} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------
@@ -52,7 +60,7 @@ utl::teeFileEnd
 
 global_route -start_incremental
 if {$round eq "hold"} {
-  repair_timing -hold -hold_margin $corner_hold_margin -max_buffer_percent 5
+  repair_timing -hold -hold_margin $corner_hold_margin -max_buffer_percent $corner_hold_share
 } else {
   repair_timing -setup -setup_margin $corner_setup_margin
 }

@@ -38,9 +38,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Hold is repaired by the single-corner rounds that follow
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 
 global_route -start_incremental
 detailed_placement

@@ -20,10 +20,6 @@ set register_clock_gate u_clock_reset.u_reg_gate.u_cell
 set macro_clock_buffer  BUFx12_ASAP7_75t_L
 set macro_clock_levels  {clk 2 wclk 2 rclk 1}
 
-# Repair margins after the tree, ps, and the hold buffer budget in %
-set hold_margin         12
-set hold_buffer_share   30
-
 # Global route
 set layer_adjustment    0.25
 
@@ -54,8 +50,10 @@ set early_register_levels 3
 set early_register_offset {SS 70 TT 53 FF 44}
 set early_offset_tolerance 15
 
-# Repair margins of the single-corner rounds at global route, ps
-set corner_hold_margin  5
+# Repair margins of the single-corner rounds at global route, ps. The
+# routed wires took up to 5.4 ps from a path's hold at global route in
+# r19, and the routed database must keep 3 ps.
+set corner_hold_margin  10
 set corner_setup_margin 30
 
 # Repair margins of an ECO round on the routed database, ps, and its
