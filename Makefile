@@ -30,7 +30,7 @@ VERSION_openroad  = openroad $(shell openroad -version 2>/dev/null | tail -1)
 STAGE_COMMON := flow/scripts/setup.tcl flow/scripts/settings.tcl constraints/tae_func.sdc
 
 .PHONY: all synth floorplan place cts route final signoff signoff_run scan_shift four_state \
-  clock_tree congestion final_targets eco_margin size_by_unit test bench timing early targets \
+  clock_tree congestion final_targets eco_margin size_by_unit hold_report test bench timing early targets \
   clean FORCE
 
 all: final
@@ -296,6 +296,10 @@ congestion: $(FLOW)/5_1_grt.odb | $(CHECKS)
 # Cells and area of each unit and of what the flow added
 size_by_unit: $(FINAL) | $(CHECKS)
 	TAE_DB=$(FINAL) $(OPENROAD) scripts/size_by_unit.tcl 2>&1 | tee $(CHECKS)/size_by_unit.log
+
+# Hold endpoints under 5 ps at FF by class, a report without a verdict
+hold_report: $(FINAL) | $(CHECKS)
+	TAE_DB=$(FINAL) TAE_SPEF=$(SPEF) $(OPENROAD) scripts/hold_report.tcl 2>&1 | tee $(CHECKS)/hold_report.log
 
 final_targets: $(FINAL) | $(CHECKS)
 	TAE_DB=$(FINAL) $(OPENROAD) scripts/check_final.tcl 2>&1 | tee $(CHECKS)/check_final.log

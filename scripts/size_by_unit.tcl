@@ -493,6 +493,17 @@ result "area" [expr {abs($sum_area - $total_area) < 0.01}] \
 result "registers" [expr {$sum_registers == $total_registers}] \
   "$sum_registers in the rows, $total_registers in the database"
 
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+set cell_target      59000
+set shift_hold_target 600
+result "cell target" [expr {$total_cells <= $cell_target}] \
+  "$total_cells placed standard cells, at most $cell_target"
+result "shift hold target" [expr {[dict get $cells hold_scan] <= $shift_hold_target}] \
+  "[dict get $cells hold_scan] hold buffers on shift paths, at most $shift_hold_target"
+
 if {$failures} {
   puts "SIZE BY UNIT FAIL: $failures"
   exit 1

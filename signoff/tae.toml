@@ -11,6 +11,16 @@ odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
 # ------------------------------------------------------------------
+# Release 1.1 targets
+# ------------------------------------------------------------------
+
+# Workload power no higher than release 1.0's (89.78 mW in run r16).
+# The cell and shift hold buffer targets are checks of the size report.
+[[goal]]
+figure = "power_mw"
+max    = 89.8
+
+# ------------------------------------------------------------------
 # Project checks seen to fail
 # ------------------------------------------------------------------
 
