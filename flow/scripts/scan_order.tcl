@@ -5,11 +5,11 @@
 
 # Placement stitches the chains by position, before any leaf exists.
 # Once the tree is built, each chain walks the flip-flops of one leaf
-# net at a time, and takes the leaves of each window in order of
-# falling clock arrival at FF, so that every hop between leaves of a
-# window is launched by the later leaf. The arrivals are read with the
-# fast corner alone in the shift constraints, where every clock gate
-# is open. TAE_ORDER_FROM and TAE_ORDER_TO name the databases.
+# net at a time, and takes its leaves in order of falling clock arrival
+# at FF, so that a hop between leaves is launched by the later leaf.
+# The arrivals are read with the fast corner alone in the shift
+# constraints, where every clock gate is open. TAE_ORDER_FROM and
+# TAE_ORDER_TO name the databases.
 set source   $::env(TAE_ORDER_FROM)
 set target   $::env(TAE_ORDER_TO)
 set root     [file normalize [file join [file dirname [info script]] .. ..]]
@@ -188,8 +188,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach part [lsort -real -decreasing -index 2 [lrange $parts $first $last]] {
       set insts [lindex $part 0]
       if {[llength $order]} {
-        # Entered at its earliest flip-flop, so that the hop into it is
-        # clocked no later than the flip-flop that launches it
+        # Entered at its earliest flip-flop, so that the hop into the
+        # leaf is captured as early as the leaf allows
         set keyed [lmap inst $insts {list [dict get $flop_arrival $inst] $inst}]
         set start [lindex [lsort -real -index 0 $keyed] 0 1]
         set x [dict get $flop_x $start]
