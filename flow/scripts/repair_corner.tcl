@@ -62,6 +62,10 @@ global_route -start_incremental
 if {$round eq "hold"} {
   repair_timing -hold -hold_margin $corner_hold_margin -max_buffer_percent $corner_hold_share
 } else {
+  # The long shift hops of the chains by leaf ran 2% to 9% over the
+  # 320 ps slew limit at SS on the routed wires of r19 and r20, where
+  # the global route estimate had them under it
+  repair_design -slew_margin $corner_slew_margin -cap_margin $corner_slew_margin
   repair_timing -setup -setup_margin $corner_setup_margin
 }
 detailed_placement

@@ -56,6 +56,10 @@ set early_offset_tolerance 15
 set corner_hold_margin  10
 set corner_setup_margin 30
 
+# Slew and capacitance margin of the electrical repair in the setup
+# round at global route, in % of the limits
+set corner_slew_margin  20
+
 # Repair margins of an ECO round on the routed database, ps, and its
 # hold buffer budget in %
 set eco_setup_margin    20
