@@ -671,12 +671,57 @@ asynchronous reset, and in shift mode their bypass takes the reset pins
 to the registers. The clock gates take ``scan_en`` on their test enable
 in the RTL.
 
-The eight chains are stitched after global placement. The flip-flops are
-sorted by height and cut into eight bands of equal count, chain c taking
-the c-th band from the south. In its band a chain runs from west to east
-in an odd number of strips about 8 um high, alternating in direction, so
-that it starts near ``scan_in[c]`` on the west edge and ends near
-``scan_out[c]`` on the east edge.
+The eight chains are stitched twice. After global placement they are
+stitched by position, so that placement and its repair see the shift
+loads. The flip-flops are sorted by height and cut into eight bands of
+equal count, chain c taking the c-th band from the south. In its band a
+chain runs from west to east in an odd number of strips about 8 um
+high, alternating in direction, so that it starts near ``scan_in[c]`` on
+the west edge and ends near ``scan_out[c]`` on the east edge.
+
+Once the clock tree is built, the chains are stitched again by clock
+leaf (``flow/scripts/scan_order.tcl``), and the repair rounds after the
+tree see the final chains. The leaf net of a flip-flop is known only
+then, since the tree builder forms its own clusters and the tree stage
+moves registers that lie far from their leaf. Chains stitched before
+the tree by clock gate and region would still change leaf wherever a
+cluster cuts a region. The stage reads the clock arrival of every
+flip-flop at FF in shift mode, with the fast corner alone and every
+clock gate open, and orders the chains by these rules:
+
+1. The leaves are dealt to the chains from the south in order of the
+   height of their centres, in counts equal within one flip-flop. A
+   leaf that straddles two chains is cut by height.
+2. A chain takes its leaves in falling order of mean clock arrival, so
+   that a hop from one leaf to the next is launched by the later leaf.
+3. A chain walks each leaf by nearest neighbour and enters it at its
+   earliest flip-flop. The first leaf is entered at the flip-flop
+   nearest ``scan_in[c]``.
+
+A hop between leaves may be clocked later at its capture than at its
+launch by at most 3 ps, the hold margin of section Timing closure. The
+stage reports every crossing beyond that, and such a crossing would
+take a lockup latch (DLLx1 on the launching leaf) in the chain. The
+order above leaves none, so the chains hold no lockup latch. Leaves
+taken in windows from west to east would save wire, but each window
+boundary then hops from the earliest leaf of one window to the latest
+of the next (run record r18).
+
+The figures of the tree database of run r20 are given below. The
+distance is the sum over the hops of the distance between the centres
+of consecutive flip-flops.
+
+======================================= ============= ============
+Quantity                                By position   By leaf
+======================================= ============= ============
+Hops between flip-flops                 7,308         7,308
+Hops between leaves                     4,485         504
+Hops later at the capture by over 3 ps  1,302         0
+Latest capture on the launch            56.2 ps       1.2 ps
+Distance between flip-flops             16.4 mm       37.2 mm
+======================================= ============= ============
+
+The following table gives the properties of the chains.
 
 =============================== =============================================
 Property                        Value
@@ -684,17 +729,22 @@ Property                        Value
 Chains                          8
 Length                          equal within one flip-flop, 914 or 915
                                 at 6 engines
+Order                           by clock leaf after the tree, leaves in
+                                falling order of arrival at FF
 Inversions                      one for each flip-flop, since SDFHx1 has
                                 only QN
 Lockup latches                  none. Every chain is clocked by ``clk`` or
                                 by a gate on it, which passes it in shift
-                                mode
+                                mode, and no hop between leaves is later at
+                                its capture by over 3 ps
 Shift clock                     100 MHz
 =============================== =============================================
 
 No chain holds a synchronizer, so none can end on a synchronizer's first
-stage. The shift paths between gated and free-running flip-flops see the
-gate's delay as skew, and their hold is repaired with the tree.
+stage. The scan shift simulation (``scripts/scan_shift.sh``) traces the
+chains of the final database, checks that they are balanced within one
+flip-flop, counts their changes of clock branch (clock gate or port)
+and of leaf, and shifts a pattern through every chain.
 
 Routing and fill
 ================
@@ -726,12 +776,59 @@ times one mode at one corner, as sign-off does, and its figures on the
 final database equal sign-off's.
 
 Three repair rounds with one corner loaded therefore follow the global
-route, all on global-route parasitics: hold at FF with a 5 ps margin,
+route, all on global-route parasitics: hold at FF with a 10 ps margin,
 setup at SS with a 30 ps margin, and hold at FF again, because the setup
 round can speed up a path that the first hold round fixed (r07). The
 setup margin is wide because the engine counter paths that missed by up
 to 9.4 ps after extraction in r06 passed by more than 10 ps on those
-parasitics.
+parasitics. The hold margin covers the routed wires, which took up to
+5.4 ps from a path's hold at global route in r19, and the 3 ps that the
+routed database must keep. The tree and global route stages repair setup only, and
+every hold buffer comes from the rounds at FF. The hold rounds may use
+the kit's delay cells HB1xp67 to HB4xp67, which the flow's exclusion of
+the xp drives bars everywhere else. Hold repair takes the least leaky
+flavour, RVT, and the cell with the most delay for its area, which is
+HB4xp67 with about 30 ps at FF against 13 ps for a BUFx2. The first
+round may add buffers up to 8% of the instance count.
+
+Hold buffers
+------------
+
+Release 1.0 repaired hold at the tree stage and at global route as
+well, with SS and FF loaded in one session and a 12 ps margin, and put
+in 6,972 BUFx2 (run record r17). The project's hold report
+(``scripts/hold_report.tcl``, ``make hold_report`` on the final
+database) sorts the endpoints short of a margin at FF by class and
+gives their skew and launch delay. On the tree database of r17, before
+any repair, every endpoint under 5 ps was clocked more than 10 ps later
+at its capture than at its launch. The table below gives the causes
+found on its paths and what was done with each.
+
+======================================= ============================== ==========================
+Cause                                   Seen on the tree database      Fix
+======================================= ============================== ==========================
+Chains stitched by position             1,690 shift endpoints under    chains by clock leaf
+                                        5 ps, 30.5 ps capture late     (section Scan)
+Hold repaired with both corners loaded  4,272 endpoints, where FF      hold repaired at FF alone
+and a 12 ps margin                      alone gives 2,826 under 5 ps   after the global route
+BUFx2 as the only hold buffer           13 ps a cell at FF             delay cells HB1xp67 to
+                                                                       HB4xp67 in the hold rounds
+Tree balanced at SS only                gated configuration branches   not changed
+                                        30 to 45 ps ahead of the free
+                                        leaves at FF
+======================================= ============================== ==========================
+
+The tree builder balances its branches at SS. A gated configuration
+branch holds most of its delay in cells, and a free-running branch much
+of it in long leaf wires, which scale less with the corner, so the
+gated branches come 30 to 45 ps early at FF. A configuration register
+clocked at 148 ps then launches into a predicate field register clocked
+at 195 ps, and the 4,872 gated configuration registers pull the mean
+register arrival, which the port budgets count from, 26 ps ahead of the
+probe capture registers. These paths keep the hold buffers of the
+register and port classes. The tree was left as it is, since it meets
+its build targets at SS (section Clock tree) and a rebalance at FF would
+have to keep them.
 
 The detailed-routed database is then timed on its extracted wires, with
 one corner loaded, and its last setup misses are mended by threshold
@@ -860,10 +957,11 @@ or a failing test, and its commit cites it.
 Size
 ====
 
-The frozen final database of run r12 holds 62,655 placed standard cells
-with 7,973 um2 of cell area and 7,320 registers at six engines, against
-the requirement of about 50,000 placed cells. Macros, taps, fill and
-decap are not counted in these figures.
+The frozen final database of run r21 holds 56,321 placed standard cells
+with 7,553 um2 of cell area and 7,320 registers at six engines, against
+the requirement of about 50,000 placed cells and the target of release
+1.1 of at most 59,000. Release 1.0 held 62,094 (run r16). Macros, taps,
+fill and decap are not counted in these figures.
 
 The size is measured by the project's size report
 (``scripts/size_by_unit.tcl``), which puts every instance of the
@@ -887,51 +985,56 @@ The report fails when an instance fits no row, such as a buffer with a
 name outside the flow's patterns, or when the rows do not add up to the
 database's own counts of instances, standard cells, registers and area.
 
-The rows of the final database of run r12 are given below. The share is
-that of the 62,655 standard cells. Registers are flip-flops, and the 43
-clock gates are not counted among them.
+The report also fails when the database holds more than 59,000
+standard cells or more than 600 hold buffers on shift paths, the
+targets of release 1.1.
 
-=========================== ========= ========== ======= =========
-Row                         Cells     Area (um2) Share   Registers
-=========================== ========= ========== ======= =========
-Engines, 6                  23,958    2,503.0    38.2%   499
-Engine, average             3,993     417.2      6.4%    83
-Predicates, 16              14,409    1,534.4    23.0%   512
-Predicate, average          901       95.9       1.4%    32
-Configuration registers     4,866     1,773.7    7.8%    4,866
-Capture                     723       176.1      1.2%    450
-Trigger                     158       27.7       0.3%    41
-History                     2,052     263.1      3.3%    364
-Scenario                    237       35.2       0.4%    52
-Event FIFO                  599       85.9       1.0%    129
-AXI register slave          2,309     317.9      3.7%    399
-Clock and reset             22        4.0        0.0%    8
-Shared by several units     10        1.1        0.0%    0
-Clock gates                 43        11.9       0.1%    0
-Clock tree buffers          660       210.1      1.1%    0
-Clock tree dummy loads      436       87.1       0.7%    0
-Placement buffers           3,608     308.8      5.8%    0
-Port buffers                445       33.1       0.7%    0
-Repair buffers and clones   66        6.7        0.1%    0
-Scan enable buffers         322       34.4       0.5%    0
-Hold buffers, macro inputs  291       21.2       0.5%    0
-Hold buffers, shift paths   4,131     301.1      6.6%    0
-Hold buffers, input ports   902       65.8       1.4%    0
-Hold buffers, other paths   2,236     163.0      3.6%    0
-Tie cells                   172       7.5        0.3%    0
-Standard cells              62,655    7,972.8    100.0%  7,320
-Macros                      14        12,404.1
-Taps                        4,741     138.2
-Fill                        37,972    789.5
-Decap                       62,183    13,561.1
-Instances                   167,565   34,865.7
-=========================== ========= ========== ======= =========
+The rows of release 1.0 and release 1.1 are given below. Release 1.0 is
+its rebuild r17 at the first hold round after the global route, where
+every hold buffer of 1.0 is in place and no fill yet. Release 1.1 is the
+final database of run r21. Registers are flip-flops, and the 43 clock
+gates are not counted among them.
 
-The units take 49,386 cells and the flow adds 13,269: 7,560 hold
-buffers, 4,441 placement, port, repair and scan enable buffers, 1,096
-clock tree cells and 172 tie cells. Scan replacement adds no cell, but
-an SDFHx1 is 0.073 um2 larger than the DFFHQNx1 that it replaces, which
-gives 533 um2 over the 7,316 flip-flops on the chains.
+=========================== ========= ========== ========= ==========
+Row                         1.0 cells 1.0 area   1.1 cells 1.1 area
+=========================== ========= ========== ========= ==========
+Engines                     23,958    2,502.8    23,958    2,503.2
+Predicates                  14,409    1,534.4    14,409    1,534.4
+Configuration registers     4,866     1,773.7    4,866     1,773.7
+Capture                     723       176.1      723       176.1
+Trigger                     158       27.7       158       27.7
+History                     2,052     263.1      2,052     263.1
+Scenario                    237       35.2       237       35.2
+Event FIFO                  599       85.9       599       85.9
+AXI register slave          2,309     317.9      2,309     318.0
+Clock and reset             22        4.0        22        4.0
+Shared by several units     10        1.1        10        1.1
+Clock gates                 43        11.9       43        11.9
+Clock tree buffers          660       210.1      660       210.1
+Clock tree dummy loads      436       87.1       436       87.1
+Placement buffers           3,608     308.8      3,606     308.7
+Port buffers                445       33.0       445       33.1
+Repair buffers and clones   47        5.0        295       36.0
+Scan enable buffers         322       34.4       323       34.5
+Hold buffers, macro inputs  310       22.6       40        4.1
+Hold buffers, shift paths   3,881     282.9      24        2.4
+Hold buffers, input ports   869       63.4       319       32.6
+Hold buffers, other paths   1,912     139.4      615       62.8
+Tie cells                   172       7.5        172       7.5
+Standard cells              62,048    7,927.7    56,321    7,553.0
+=========================== ========= ========== ========= ==========
+
+The units take 49,386 cells in both releases. The flow adds 6,935 in
+release 1.1, against 12,662 in 1.0: 998 hold buffers in place of 6,972,
+4,669 placement, port, repair and scan enable buffers, 1,096 clock tree
+cells and 172 tie cells. The shift paths take 24 hold buffers in place
+of 3,881, since the chains follow the clock leaves (section Scan). The
+other hold buffers fell from 3,091 to 974 because hold is repaired at FF
+alone with delay cells (section Timing closure). The repair buffers rose
+from 47 to 295, among them the 117 that the electrical repair at a 20%
+margin put on long nets in the setup round at global route. Scan replacement adds no cell, but an SDFHx1 is
+0.073 um2 larger than the DFFHQNx1 that it replaces, which gives 533 um2
+over the 7,316 flip-flops on the chains.
 
 Against the estimate
 --------------------
@@ -977,15 +1080,13 @@ history write copy and the eight 32-bit staging words, and each has a
 32-bit read select. The predicates come within 15% of their estimate,
 and the trigger and the scenario come below theirs.
 
-The cells added by the flow come to 13,269, near the 15,000 estimated,
-but of another make-up. The macro inputs take only 291 hold buffers,
-because the macro clock pins are fed ahead of the register leaves
-(section Clock tree). The shift paths take 4,131, since each scan output
-drives the next scan input with no logic between them. The chains are
-ordered by position, and 2,228 of these buffers sit between a gated and
-a free-running flip-flop, whose clocks differ by the gate's delay
-(section Scan). The input ports take 902, from the minimum input delay of 0 ps at the mean
-register clock arrival. The clock tree holds 660 buffers and 436 dummy
+The cells added by the flow came to 13,269 in run r12, near the 15,000
+estimated, and come to 6,935 in run r21. The macro inputs take few
+hold buffers, because the macro clock pins are fed ahead of the register
+leaves (section Clock tree). The input ports keep 319, from the minimum
+input delay of 0 ps at the mean register clock arrival, which the early
+gated configuration branches at FF pull ahead of the capture registers
+(section Timing closure). The clock tree holds 660 buffers and 436 dummy
 loads that the tree builder adds to balance its clusters.
 
 The placed estimate of about 70,000 cells in section Configuration
@@ -1238,7 +1339,7 @@ Clock       1.10         1.00
 
 The stack depths of all 76 and-or cells of each of R, L and SL agree with
 the transistor netlists. The check fails on the two deliberately broken
-set-up scripts in ``tests/faults/``, one that raises M8 as well and one
+set-up scripts in ``tests/cases/``, one that raises M8 as well and one
 that leaves out the multi-level and-or-invert gates.
 
 Replacement of banned cells

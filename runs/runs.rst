@@ -27,6 +27,11 @@ r14 35673fd 6       GDS        +35.6    0        +5.9       none     not run    
 r15 35673fd 6       ECO        see r15                               router 0
 r16 d0faa25 6       GDS        +42.6    0        +6.3       none     0        7,932           315.6          63.8      0.73%
 r16 d0faa25 6       ECO        +35.5    0        +6.9       none     0        7,931           324.1          67.0      0.73%
+r17 3ce0b6f 6       route      see r17                      none     not run  7,928
+r18 2bb0cba 6       route      see r18                      none     not run  7,652
+r19 b6a3c51 6       final      +43.6    0        -0.3       none     router 0 7,523
+r20 b6a3c51 6       final      +38.1    0        +5.2       none     router 0 7,540
+r21 7dc1f41 6       GDS        +38.1    0        +4.9       none     see r21  7,553           319.0          68.2
 === ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
 
 Slack is at SS for setup and at FF for hold. Insertion and skew are those

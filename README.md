@@ -19,17 +19,28 @@ show the frozen final and placed databases of the same run, and
 `doc/tae_drop_vdd.png` and `doc/tae_drop_vss.png` its static drop, drawn
 by `scripts/drop_map.py` from the sign-off output of the frozen database.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit 9494db6. Its figures come from release run r16,
 which started as one `make -k signoff` from a clean checkout with an
-empty build folder at commit d0faa25. It rebuilt the frozen database and
-the kit update ECO database to GDS, ran the project's checks on both and
-built the hand-off views. Its views and sign-off steps were run again
-in the same build folder after the fixes of commits 6b205a3 and ac86383
-(section Status). `signoff run --release` gave SIGNOFF PASS on both
-levels: `tae` with 30 checks passed, `tae_eco` with 31, and every
-project check passed on both databases. `signoff/pending` is empty.
+empty build folder at commit d0faa25, and gave SIGNOFF PASS on both
+levels after the fixes of commits 6b205a3 and ac86383 (run record r16).
+
+Release 1.1 wins back area and power in the flow alone, with the RTL,
+constraints, uncertainty, derates and port budgets of 1.0. The scan
+chains are stitched again by clock leaf after the tree, and hold is
+repaired only by the rounds at FF alone after the global route, with
+the kit's delay cells (implementation plan, sections Scan, Timing
+closure and Size). Release 1.1 is not released. Development run r21 (run record r21) gave
+56,321 placed standard cells (62,094 in 1.0), 24 hold buffers on shift
+paths (3,881 in the 1.0 rebuild r17), 89.6 mW of workload power
+(89.8 mW), setup +38.1 ps at SS and hold +4.9 ps at FF, and every
+project check passed on its frozen database. Its sign-off gave SIGNOFF
+FAIL with 28 checks passed and one failed, electrical: one shift input
+(`g_engine[1].u_engine.u_config.cfg[509]`) at 335.7 ps against the
+320 ps slew limit at SS. `runs/signoff.csv` holds the figures of r21.
+The table below is still that of release 1.0; the picture and drop
+maps are those of release 1.0.
 
 ## Targets and results
 
@@ -105,7 +116,20 @@ Closed:
 - the hand-off views of both databases (`make views`, doc/integration.rst);
 - layout pictures and drop maps from the release run.
 
-Open:
+Open for release 1.1:
+
+- the slew miss of r21 above: the long hops between clock leaves of the
+  chains need an electrical repair that holds on the routed wires;
+- the kit update ECO was rebuilt on r21 (464 cells added, 231 removed,
+  1,197 nets rerouted) but its sign-off was not run;
+- the release run, one uninterrupted `make -k signoff` from a clean
+  checkout, has not been made for 1.1, so no figure of 1.1 comes from
+  it, and how far two builds of one commit differ is not yet measured;
+- the tree is balanced at SS only, and its gated configuration branches
+  arrive 30 to 45 ps early at FF, which keeps about 930 hold buffers on
+  port and register paths (implementation plan, section Timing closure).
+
+Open for release 1.0:
 
 - the release run was not one uninterrupted `make -k signoff`: the view
   rules first named the databases by absolute path, so make gave up on
