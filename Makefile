@@ -135,6 +135,8 @@ INPUTS_5_1_setup  = $(INPUTS_5_1_hold)
 INPUTS_5_1_repair = $(INPUTS_5_1_hold)
 INPUTS_5_2_route  = $(BACKEND_COMMON) flow/scripts/route_detail.tcl
 INPUTS_5_2_extract  = flow/scripts/extract.tcl scripts/views.tcl
+INPUTS_5_2_slew     = $(BACKEND_COMMON) flow/scripts/eco_route.tcl scripts/views.tcl
+INPUTS_5_2_slew_extract = $(INPUTS_5_2_extract)
 INPUTS_5_3_vt_setup = $(BACKEND_COMMON) flow/scripts/vt_swap.tcl scripts/views.tcl
 INPUTS_5_3_vt_hold  = $(INPUTS_5_3_vt_setup)
 INPUTS_6_final    = $(BACKEND_COMMON) flow/scripts/finish.tcl
@@ -147,6 +149,8 @@ SETTINGS_5_1_setup = $(VERSION_openroad)
 SETTINGS_5_1_repair = $(VERSION_openroad)
 SETTINGS_5_2_route = $(VERSION_openroad)
 SETTINGS_5_2_extract  = $(VERSION_openroad)
+SETTINGS_5_2_slew     = $(VERSION_openroad)
+SETTINGS_5_2_slew_extract = $(VERSION_openroad)
 SETTINGS_5_3_vt_setup = $(VERSION_openroad)
 SETTINGS_5_3_vt_hold  = $(VERSION_openroad)
 SETTINGS_6_final   = $(VERSION_openroad)
@@ -189,20 +193,30 @@ $(FLOW)/5_1_repair.odb: $(STAMPS)/5_1_repair.hash $(FLOW)/5_1_setup.odb | $(LOGS
 $(FLOW)/5_2_route.odb: $(STAMPS)/5_2_route.hash $(FLOW)/5_1_repair.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/route_detail.tcl 2>&1 | tee $(LOGS)/5_2_route.log
 
-# Threshold swaps on the routed database, on its extracted wires: setup
-# at SS, then hold at FF
+# Electrical repair at SS on the extracted wires of the routed database,
+# routed incrementally, then threshold swaps on the wires of its result:
+# setup at SS, then hold at FF
 ROUTE_SPEF := $(FLOW)/5_2_route.spef
+SLEW_SPEF  := $(FLOW)/5_2_slew.spef
 
 $(ROUTE_SPEF): $(STAMPS)/5_2_extract.hash $(FLOW)/5_2_route.odb | $(LOGS)
 	TAE_EXTRACT_FROM=$(FLOW)/5_2_route.odb TAE_EXTRACT_TO=$@ \
 	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/5_2_extract.log
 
-$(FLOW)/5_3_vt_setup.odb: $(STAMPS)/5_3_vt_setup.hash $(FLOW)/5_2_route.odb $(ROUTE_SPEF) | $(LOGS)
-	TAE_SWAP=setup TAE_SWAP_FROM=$(FLOW)/5_2_route.odb TAE_SWAP_TO=$@ TAE_SWAP_SPEF=$(ROUTE_SPEF) \
+$(FLOW)/5_2_slew.odb: $(STAMPS)/5_2_slew.hash $(FLOW)/5_2_route.odb $(ROUTE_SPEF) | $(LOGS)
+	TAE_ECO=slew TAE_ECO_FROM=$(FLOW)/5_2_route.odb TAE_ECO_TO=$@ TAE_ECO_SPEF=$(ROUTE_SPEF) \
+	  $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/5_2_slew.log
+
+$(SLEW_SPEF): $(STAMPS)/5_2_slew_extract.hash $(FLOW)/5_2_slew.odb | $(LOGS)
+	TAE_EXTRACT_FROM=$(FLOW)/5_2_slew.odb TAE_EXTRACT_TO=$@ \
+	  $(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/5_2_slew_extract.log
+
+$(FLOW)/5_3_vt_setup.odb: $(STAMPS)/5_3_vt_setup.hash $(FLOW)/5_2_slew.odb $(SLEW_SPEF) | $(LOGS)
+	TAE_SWAP=setup TAE_SWAP_FROM=$(FLOW)/5_2_slew.odb TAE_SWAP_TO=$@ TAE_SWAP_SPEF=$(SLEW_SPEF) \
 	  $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(LOGS)/5_3_vt_setup.log
 
-$(FLOW)/5_3_vt_hold.odb: $(STAMPS)/5_3_vt_hold.hash $(FLOW)/5_3_vt_setup.odb $(ROUTE_SPEF) | $(LOGS)
-	TAE_SWAP=hold TAE_SWAP_FROM=$(FLOW)/5_3_vt_setup.odb TAE_SWAP_TO=$@ TAE_SWAP_SPEF=$(ROUTE_SPEF) \
+$(FLOW)/5_3_vt_hold.odb: $(STAMPS)/5_3_vt_hold.hash $(FLOW)/5_3_vt_setup.odb $(SLEW_SPEF) | $(LOGS)
+	TAE_SWAP=hold TAE_SWAP_FROM=$(FLOW)/5_3_vt_setup.odb TAE_SWAP_TO=$@ TAE_SWAP_SPEF=$(SLEW_SPEF) \
 	  $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(LOGS)/5_3_vt_hold.log
 
 $(FINAL): $(STAMPS)/6_final.hash $(FLOW)/5_3_vt_hold.odb | $(LOGS)

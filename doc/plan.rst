@@ -830,6 +830,30 @@ register and port classes. The tree was left as it is, since it meets
 its build targets at SS (section Clock tree) and a rebalance at FF would
 have to keep them.
 
+Slew round
+----------
+
+The electrical repair at global route judges slew on the global-route
+estimate, and its rebuffering judges a wire by its own RC estimate,
+without the margin. The chains by clock leaf have long shift hops
+between leaves, where an SDFHx1 output drives up to 104 um of wire: the
+hop into ``g_engine[1].u_engine.u_config.cfg[509]`` read 295 ps at SS
+on the estimate after the setup round of r21, with a 20% margin asked
+for, and 335.7 ps on the routed wires, against the limit of 320 ps. The
+repair at global route had left it unbuffered.
+
+The detailed-routed database therefore gets a slew round first (stage
+``5_2_slew``, the slew round of ``flow/scripts/eco_route.tcl``). It
+reads the database's extracted wires at SS, and gives each signal net
+with a load pin over 90% of the limit one BUFx4 in RVT for its far
+loads, those farther from the driver than half the distance of the
+farthest, halfway between the driver and their centre. The round then
+legalizes and routes as every ECO round does (below), and the threshold
+swaps read the wires extracted from its result. Its report
+(``reports/5_2_slew_slew.txt``) lists each net, its pins and the buffer.
+The project's extraction and sign-off's gave the same 335.65 ps on that
+pin in r21. A clock net or a net driven by a port is only reported.
+
 The detailed-routed database is then timed on its extracted wires, with
 one corner loaded, and its last setup misses are mended by threshold
 swaps, which need no new routing because the flavours of a cell share

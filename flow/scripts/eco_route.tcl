@@ -5,7 +5,8 @@
 
 # One corner is loaded, as sign-off times them, because with two OpenSTA
 # gives the register clock the latency of one corner at the other.
-# TAE_ECO names the round: setup at SS, with the edits, or hold at FF.
+# TAE_ECO names the round: setup at SS, with the edits, hold at FF, or
+# slew at SS, the flow's electrical repair on the routed wires.
 # TAE_ECO_FROM and TAE_ECO_TO name the databases, TAE_ECO_SPEF the
 # routed wires of the first, extracted in a session of its own. The
 # optional TAE_ECO_EDITS is sourced ahead of the repair, and the
@@ -27,9 +28,18 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
 source [file join $root scripts views.tcl]
 
+# Slew margin of the slew round, in % of the limit, and the buffer that
+# it inserts. The global route estimate had the long shift hops between
+# clock leaves under the 320 ps limit at SS where the routed wires of
+# r19 to r21 ran up to 9% over it, so the round judges the extracted
+# wires.
+set eco_slew_margin 10
+set eco_slew_buffer BUFx4_ASAP7_75t_R
+
+set corner [dict get {setup SS hold FF slew SS} $round]
 read_db $source
 set block [ord::get_db_block]
-read_cell_views [dict get {setup SS hold FF} $round] [file join $flow_dir liberty_$stage] SL
+read_cell_views $corner [file join $flow_dir liberty_$stage] SL
 
 set kit $platform
 set banned {}
@@ -53,7 +63,7 @@ set_dont_use [concat $dont_use_cells $banned]
 
 proc slack_summary {label} {
   global reports stage round
-  set side [dict get {setup max hold min} $round]
+  set side [dict get {setup max hold min slew max} $round]
   utl::teeFileBegin [file join $reports ${stage}_$label.rpt]
   report_worst_slack -$side -digits 1
   report_tns -digits 1
@@ -84,6 +94,95 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # ------------------------------------------------------------------
+# Slew round
+# ------------------------------------------------------------------
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Each signal net with a load pin over the slew limit, less the margin,
+# gets one buffer for its far loads: those farther from the driver than
+# half the distance of the farthest. The buffer sits halfway between the
+# driver and the centre of those loads. repair_design finds such nets,
+# but its own wire estimate put the long shift hop of r21 under the
+# limit, so it left it unbuffered. A clock net or a net driven by a port
+# is only reported.
+proc repair_slew {report} {
+  global eco_slew_margin eco_slew_buffer block
+  set limit [expr {[rsz::default_max_slew] * 1e12 * (1 - $eco_slew_margin / 100.0)}]
+  set nets {}
+  set pins {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      set name [[[sta::sta_to_db_pin $pin] getNet] getName]
+      dict lappend nets $name [format "%s %.1f" [get_full_name $pin] $slew]
+      dict set pins $name $pin
+    }
+  }
+
+  set handle [open $report w]
+  puts $handle [format "Load pins over %.1f ps at SS on the extracted wires: %d in %d nets" \
+    $limit [llength [concat {*}[dict values $nets]]] [dict size $nets]]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name [lsort [dict keys $nets]] {
+    puts $handle "net $name: [join [dict get $nets $name] {, }]"
+    set net [get_nets -of_objects [dict get $pins $name]]
+    set driver {}
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm isOutputSignal]} {
+        set driver [centre [$iterm getInst]]
+      } else {
+        lappend loads [list $pin {*}[centre [$iterm getInst]]]
+      }
+    }
+    if {[[$block findNet $name] getSigType] eq "CLOCK" || ![llength $driver]} {
+      puts $handle "  left: a clock net or a net without a driving cell"
+      continue
+    }
+    lassign $driver dx dy
+    set farthest 0
+    foreach load $loads {
+      lassign $load pin x y
+      set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
+    }
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign $load pin x y
+      if {abs($x - $dx) + abs($y - $dy) > $farthest / 2.0} {
+        lappend far $pin
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set bx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+    set by [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+    # insert_buffer takes the net only with several loads, and appends a
+    # number to the names
+    set target [expr {[llength $far] > 1 ? [list -net $net] : {}}]
+    insert_buffer -buffer_cell $eco_slew_buffer {*}$target -load_pins $far \
+      -location [list $bx $by] -buffer_name slew_buffer -net_name slew_net
+    incr count
+    set buffer [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
+    puts $handle [format "  %s at (%.2f, %.2f) um for %s, farthest load %.1f um from the driver" \
+      [$buffer getName] $bx $by [join [lmap pin $far {get_full_name $pin}] {, }] [expr {$farthest / $dbu}]]
+  }
+  puts $handle "Buffers inserted: $count"
+  close $handle
+  utl::report "Slew round: $count buffers in [dict size $nets] nets."
+}
+
+# ------------------------------------------------------------------
 # Edits and repair
 # ------------------------------------------------------------------
 
@@ -96,6 +195,8 @@ if {$round eq "setup"} {
   }
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
+} elseif {$round eq "slew"} {
+  repair_slew [file join $reports ${stage}_slew.txt]
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_share
 }

@@ -96,6 +96,7 @@ proc slack_summary {label} {
   report_worst_slack -$side -digits 1
   report_tns -digits 1
   report_checks -path_delay $side -group_path_count 10 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -violators
   utl::teeFileEnd
 }
 
