@@ -57,7 +57,8 @@ set rows {
 }
 set physical_rows {macro tap fill decap}
 
-# Names that the flow gives to the cells it adds. Buffers of the
+# Names that the flow gives to the cells it adds, the buffers of its
+# slew round among the repair buffers. Buffers of the
 # resizer that drive a clock net belong to the clock tree.
 set flow_names {
   {^(clkbuf|delaybuf)_}   clock_tree
@@ -65,7 +66,7 @@ set flow_names {
   {^hold\d+$}             hold
   {^place\d+$}            placement
   {^(input|output)\d+$}   port
-  {^(wire|rebuffer|split|clone|fanout|max_cap|max_length|load_slew)\d+$} repair
+  {^(wire|rebuffer|split|clone|fanout|max_cap|max_length|load_slew|slew_buffer)\d+$} repair
 }
 
 set top_units {capture trigger history scenario event_fifo regs clock_reset}
