@@ -981,8 +981,8 @@ or a failing test, and its commit cites it.
 Size
 ====
 
-The frozen final database of run r21 holds 56,321 placed standard cells
-with 7,553 um2 of cell area and 7,320 registers at six engines, against
+The frozen final database of release run r23 holds 56,322 placed
+standard cells with 7,553 um2 of cell area and 7,320 registers at six engines, against
 the requirement of about 50,000 placed cells and the target of release
 1.1 of at most 59,000. Release 1.0 held 62,094 (run r16). Macros, taps,
 fill and decap are not counted in these figures.
@@ -1016,7 +1016,7 @@ targets of release 1.1.
 The rows of release 1.0 and release 1.1 are given below. Release 1.0 is
 its rebuild r17 at the first hold round after the global route, where
 every hold buffer of 1.0 is in place and no fill yet. Release 1.1 is the
-final database of run r21. Registers are flip-flops, and the 43 clock
+final database of release run r23. Registers are flip-flops, and the 43 clock
 gates are not counted among them.
 
 =========================== ========= ========== ========= ==========
@@ -1038,25 +1038,26 @@ Clock tree buffers          660       210.1      660       210.1
 Clock tree dummy loads      436       87.1       436       87.1
 Placement buffers           3,608     308.8      3,606     308.7
 Port buffers                445       33.0       445       33.1
-Repair buffers and clones   47        5.0        295       36.0
+Repair buffers and clones   47        5.0        296       36.1
 Scan enable buffers         322       34.4       323       34.5
 Hold buffers, macro inputs  310       22.6       40        4.1
 Hold buffers, shift paths   3,881     282.9      24        2.4
 Hold buffers, input ports   869       63.4       319       32.6
 Hold buffers, other paths   1,912     139.4      615       62.8
 Tie cells                   172       7.5        172       7.5
-Standard cells              62,048    7,927.7    56,321    7,553.0
+Standard cells              62,048    7,927.7    56,322    7,553.1
 =========================== ========= ========== ========= ==========
 
-The units take 49,386 cells in both releases. The flow adds 6,935 in
+The units take 49,386 cells in both releases. The flow adds 6,936 in
 release 1.1, against 12,662 in 1.0: 998 hold buffers in place of 6,972,
-4,669 placement, port, repair and scan enable buffers, 1,096 clock tree
+4,670 placement, port, repair and scan enable buffers, 1,096 clock tree
 cells and 172 tie cells. The shift paths take 24 hold buffers in place
 of 3,881, since the chains follow the clock leaves (section Scan). The
 other hold buffers fell from 3,091 to 974 because hold is repaired at FF
 alone with delay cells (section Timing closure). The repair buffers rose
-from 47 to 295, among them the 117 that the electrical repair at a 20%
-margin put on long nets in the setup round at global route. Scan replacement adds no cell, but an SDFHx1 is
+from 47 to 296, among them the 117 that the electrical repair at a 20%
+margin put on long nets in the setup round at global route and the one
+of the slew round on the routed database (section Timing closure). Scan replacement adds no cell, but an SDFHx1 is
 0.073 um2 larger than the DFFHQNx1 that it replaces, which gives 533 um2
 over the 7,316 flip-flops on the chains.
 
@@ -1105,7 +1106,7 @@ history write copy and the eight 32-bit staging words, and each has a
 and the trigger and the scenario come below theirs.
 
 The cells added by the flow came to 13,269 in run r12, near the 15,000
-estimated, and come to 6,935 in run r21. The macro inputs take few
+estimated, and come to 6,936 in release run r23. The macro inputs take few
 hold buffers, because the macro clock pins are fed ahead of the register
 leaves (section Clock tree). The input ports keep 319, from the minimum
 input delay of 0 ps at the mean register clock arrival, which the early

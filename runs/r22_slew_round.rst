@@ -1,6 +1,6 @@
-==================================================
-r22: slew round on the routed database, no sign-off
-==================================================
+=========================================
+r22: slew round on the routed database
+=========================================
 
 The flow of r21 with the slew round of the implementation plan (section
 Timing closure, Slew round) as a stage of its own after the detailed
@@ -42,5 +42,24 @@ Scan shift passed (305 clock branch changes and 504 leaf changes in
 targets. The size report first failed its assignment check, since it
 did not know the name of the new buffer; with the slew buffers counted
 among the repair buffers (commit 515c8f3) it passed, with 56,322 cells
-and 24 shift hold buffers. Sign-off was not run on r22: the release run
-builds the same stage scripts from an empty folder and signs it off.
+and 24 shift hold buffers. Sign-off of the frozen database, run while the release run r23 was
+in its first stages (without ``--release``, and with the hand-off views
+of r21, whose ports are the same), ended with::
+
+    SIGNOFF PASS tae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with 89.58 mW of workload power, 7,553.1 um2 of cell area, setup
++38.1 ps at SS and hold +4.9 ps at FF, and 74,568 stock-class DRC
+markers. Its record check compared the figures with those of r21. The
+clock tree report and the ECO margin script were not run again on r22.
+
+The kit update ECO of r21 (464 cells added, 231 removed, 2 resized,
+1,197 nets rerouted in the setup round, and one added and two nets
+rerouted in the hold round) was signed off on its own database with
+``--record``::
+
+    SIGNOFF PASS tae_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with setup +37.6 ps at SS, hold +5.4 ps at FF, 89.87 mW and 7,552.0 um2.
+Its figures are the ``tae_eco`` rows of ``runs/signoff.csv`` that the
+release run compared against.

@@ -32,6 +32,9 @@ r18 2bb0cba 6       route      see r18                      none     not run  7,
 r19 b6a3c51 6       final      +43.6    0        -0.3       none     router 0 7,523
 r20 b6a3c51 6       final      +38.1    0        +5.2       none     router 0 7,540
 r21 7dc1f41 6       GDS        +38.1    0        +4.9       none     see r21  7,553           319.0          68.2
+r22 fc543b5 6       GDS        +38.1    0        +4.9       none     0        7,553                                    0.73%
+r23 dd63ea0 6       GDS        +38.1    0        +4.9       none     0        7,553           319.0          68.2      0.73%
+r23 dd63ea0 6       ECO        see r23                      none                              327.9          71.8
 === ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
 
 Slack is at SS for setup and at FF for hold. Insertion and skew are those

@@ -11,13 +11,13 @@ write event records that software reads over a 32-bit AXI4-Lite slave at
 half the core clock. The block is implemented flat as the level `tae` on
 ASAP7 at 900 MHz with fourteen SRAM macros.
 
-![The ECO database of release 1.0, standard cells by unit and the macros](doc/tae_eco.png)
+![The final frozen database of release run r23, standard cells by unit and the macros](doc/tae_final.png)
 
-The picture shows the ECO database of release run r16, drawn by
-`scripts/layout_picture.sh`. `doc/tae_final.png` and `doc/tae_placed.png`
-show the frozen final and placed databases of the same run, and
-`doc/tae_drop_vdd.png` and `doc/tae_drop_vss.png` its static drop, drawn
-by `scripts/drop_map.py` from the sign-off output of the frozen database.
+The picture shows the final frozen database of release run r23 (the
+stage scripts of release 1.1), drawn by `scripts/layout_picture.sh`.
+`doc/tae_placed.png` shows its placed database, and `doc/tae_drop_vdd.png`
+and `doc/tae_drop_vss.png` its static drop, drawn by `scripts/drop_map.py`
+from the sign-off output of the frozen database. `doc/tae_eco.png` shows r23's kit update ECO database.
 
 ## Releases
 
@@ -28,19 +28,31 @@ levels after the fixes of commits 6b205a3 and ac86383 (run record r16).
 
 Release 1.1 wins back area and power in the flow alone, with the RTL,
 constraints, uncertainty, derates and port budgets of 1.0. The scan
-chains are stitched again by clock leaf after the tree, and hold is
-repaired only by the rounds at FF alone after the global route, with
-the kit's delay cells (implementation plan, sections Scan, Timing
-closure and Size). Release 1.1 is not released. Development run r21 (run record r21) gave
-56,321 placed standard cells (62,094 in 1.0), 24 hold buffers on shift
-paths (3,881 in the 1.0 rebuild r17), 89.6 mW of workload power
-(89.8 mW), setup +38.1 ps at SS and hold +4.9 ps at FF, and every
-project check passed on its frozen database. Its sign-off gave SIGNOFF
-FAIL with 28 checks passed and one failed, electrical: one shift input
-(`g_engine[1].u_engine.u_config.cfg[509]`) at 335.7 ps against the
-320 ps slew limit at SS. `runs/signoff.csv` holds the figures of r21.
-The table below is still that of release 1.0; the picture and drop
-maps are those of release 1.0.
+chains are stitched again by clock leaf after the tree, hold is
+repaired only by rounds at FF alone after the global route, with the
+kit's delay cells, and a slew round on the routed database buffers the
+long shift hops between leaves (implementation plan, sections Scan,
+Timing closure and Size). Release 1.1 is not released yet: its release
+run has not ended with SIGNOFF PASS on both levels.
+
+Release run r23 is one `make -k -j3 signoff` from a clean checkout of
+commit dd63ea0 with an empty build folder (run record r23). It rebuilt the frozen database from synthesis to the GDS, and its sign-off of the frozen database gave SIGNOFF PASS on `tae` with `--release` (30 checks passed; not applicable: frozen, antenna, rebuilt, levels). Every project check on the frozen database passed: scan shift, four-state reset, clock tree at SS, TT and FF, congestion, final targets, floorplan and scan targets, the ECO margin script and the size report. The kit update ECO was built on it (463 cells added, 231 removed, 1,196 nets rerouted), and its project checks passed: banned instances, clock tree at SS, TT and FF, scan shift and final targets. The run was stopped while the sign-off of the ECO database was still running, so no SIGNOFF verdict of `tae_eco` and no exit status of the run exist, and the hand-off views of the ECO database are not all built.
+
+`runs/signoff.csv` holds the figures that r23's record checks compare
+against, recorded before it: those of `tae` from the sign-off of
+development run r21, and those of `tae_eco` from the sign-off of r21's
+kit update ECO, which gave SIGNOFF PASS (run records r21 and r22).
+
+Two builds of one commit: release 1.0 rebuilt from a clean checkout of
+commit 3ce0b6f and an empty folder gave setup +35.0 ps at SS where r16
+gave +42.6 ps, hold +4.9 ps at FF for +6.3 ps, 62,078 placed standard
+cells for 62,094 and 475 ECO cells added for 470; each figure stayed
+within the 2% of the record check. Release run r23, from an empty
+folder, and development build r22, whose stages up to the detailed route
+had been made by earlier runs of the same stage scripts, gave
+byte-identical netlists, databases and routed database at every stage
+compared, from synthesis to the final frozen database; only the date
+line of the extracted SPEF differed.
 
 ## Targets and results
 
@@ -48,42 +60,44 @@ Timing is sign-off's, with extracted parasitics, 5% OCV and 35 ps of
 setup and 8 ps of hold uncertainty. The clock tree figures are the
 project's clock tree report on the same extracted database. The frozen
 database is timed with the kit's extraction rules, the ECO database with
-the kit update's (10% more wire capacitance on M1 to M7). Every figure
-is from run r16 unless another run is named.
+the kit update's (10% more wire capacitance on M1 to M7). The frozen
+figures of release 1.1 are from release run r23. Its ECO database was not signed off, so the ECO column gives the sign-off figures of r21's kit update ECO (SIGNOFF PASS, run record r22), whose frozen database differs from r23's by the one buffer of the slew round, and r23's own project checks for the clock tree, the early registers, the SLVT share, the ECO size and scan shift. Each figure
+of release 1.0 that changed is given beside them, from release run r16.
 
-| Target | Specification | Frozen database | ECO database |
-|---|---|---|---|
-| Core clock, setup at SS | 900 MHz | WNS +42.6 ps, TNS 0; +88.8 ps at TT, +114.6 ps at FF | WNS +35.5 ps, TNS 0; +88.2 ps at TT, +114.0 ps at FF |
-| Hold | no violation at any corner | +6.3 ps at FF, +11.6 ps at TT, +24.6 ps at SS | +6.9 ps at FF, +12.3 ps at TT, +25.4 ps at SS |
-| Register clock | 450 MHz, divided in the block | timed with the core clock in both modes | as frozen |
-| Shift mode | 100 MHz, 4.0 ns port budgets | setup +5.37 ns at SS, hold as in functional mode | setup +5.34 ns at SS |
-| Throughput | 230 Gb/s, one probe word per cycle | 230.4 Gb/s, bench `workload` | same RTL and netlist function |
-| Trigger latency, probe pin to cross-trigger pin | at most 6 core cycles | 5 core cycles, bench `workload` | same |
-| Insertion delay at SS | 350 ps on `clk`, 420 ps on `clk_reg` (targets 320 and 390) | `clk` 315.6 ps, `clk_reg` 311.3 ps | `clk` 324.1 ps, `clk_reg` 318.0 ps |
-| Skew at SS | 80 ps (target 75) | `clk` 63.8 ps, `clk_reg` 52.9 ps | `clk` 67.0 ps, `clk_reg` 54.2 ps |
-| Early registers' lead on the mean arrival | 70, 53 and 44 ps at SS, TT and FF, within 15 ps | 72.8 and 76.2 ps at SS, 52.9 and 55.6 ps at TT, 42.1 and 44.5 ps at FF | 73.6 and 77.0 ps at SS, 53.4 and 56.1 ps at TT, 42.3 and 44.8 ps at FF |
-| Port budgets | 500, 580 and 890 ps from the mean clock arrival | met; port registers within 17.3 ps of the mean | met; within 18.1 ps |
-| Aspect ratio, starting utilization | 1.6:1, 52% | 1.595, 52.02% | outline kept |
-| Outline at RTL freeze | 39,253 um2 (locked goal) | 248.940 x 157.680 um, 39,253 um2 | kept |
-| Pin sides and south-edge order | probe south, AXI and cross-trigger north | all floorplan checks pass | pin shapes and order kept, hand-off order check passes |
-| Signal layers | M1 to M7, supplies on M8 and M9 | signals M2 to M7, 0 router violations | 0 router violations, M8 and M9 kept |
-| DRC | no class of error beyond a stock block's | no marker of a judged rule; 73,733 markers in 15 classes that stock blocks break too (run record r16) | no marker of a judged rule; 74,179 stock-class markers in the same 15 classes |
-| LVS, equivalence, RTL match, crossings | pass | pass | pass; equivalence against the frozen synthesized netlist |
-| Gate-level bench | every run on the synthesized and final netlists | 24 of 24 | 24 of 24 |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.4% | same bench |
-| Mutants | 85% over all modules, 70% in control logic | 93% (28 of 30), 100% (20 of 20); the two survivors are argued in the design review | same bench |
-| SLVT share | at most 28% of cells | 0.6% (352 cells) | 1.0% (624 cells) |
-| Power, workload at 900 MHz | | 89.8 mW, 77.3 mW in the macros | 90.1 mW, 77.3 mW in the macros |
-| Static IR drop | 2% per rail | 0.73% (5.09 mV) | 0.73% (5.09 mV) |
-| Size | about 50,000 placed cells; corrected plan 62,655 (implementation plan, section Size) | 62,094 placed cells, 7,932 um2 | 62,333 placed cells, 7,931 um2 |
-| Kit update, +10% wire capacitance | every target met with the banned cells gone | setup +19.2 ps, `clk` 324.3 ps and 67.1 ps, `clk_reg` 318.0 ps and 54.2 ps (ECO margin script) | as measured on the ECO database |
-| Banned cells of the kit update | none | 231 instances | 0 |
-| ECO size | at most 300 removed, 900 added, 600 moved, 2,500 nets rerouted | | 231 removed, 470 added, 0 moved, 1,207 nets rerouted |
-| Frozen items of the ECO | ports, pins, pin order, outline, clock tree, M8 and M9 | | all 7 items kept |
-| Scan shift through every chain | 8 chains | pass, 4 chains of 915 and 4 of 914 | pass |
-| Four-state reset | no control output unknown after reset | pass | same RTL |
-| North-corner congestion (review R11) | | below 70% on every layer | |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built, port and pin order checks pass | built, port and pin order checks pass |
+| Target | Specification | Frozen database, 1.1 | ECO database, 1.1 | Release 1.0 where changed, frozen / ECO |
+|---|---|---|---|---|
+| Core clock, setup at SS | 900 MHz | WNS +38.1 ps, TNS 0; +87.8 ps at TT, +114.1 ps at FF | WNS +37.6 ps, TNS 0; +87.0 ps at TT, +113.6 ps at FF | +42.6, +88.8, +114.6 / +35.5, +88.2, +114.0 ps |
+| Hold | no violation at any corner | +4.9 ps at FF, +13.1 ps at TT, +20.8 ps at SS | +5.4 ps at FF, +15.5 ps at TT, +24.0 ps at SS | +6.3, +11.6, +24.6 / +6.9, +12.3, +25.4 ps |
+| Register clock | 450 MHz, divided in the block | timed with the core clock in both modes | as frozen | |
+| Shift mode | 100 MHz, 4.0 ns port budgets | setup +5.31 ns at SS, hold as in functional mode | setup +5.30 ns at SS | +5.37 / +5.34 ns |
+| Throughput | 230 Gb/s, one probe word per cycle | 230.4 Gb/s, bench `workload` | same RTL and netlist function | |
+| Trigger latency, probe pin to cross-trigger pin | at most 6 core cycles | 5 core cycles, bench `workload` | same | |
+| Insertion delay at SS | 350 ps on `clk`, 420 ps on `clk_reg` (targets 320 and 390) | `clk` 319.0 ps, `clk_reg` 305.7 ps | `clk` 327.9 ps, `clk_reg` 312.0 ps | 315.6 and 311.3 / 324.1 and 318.0 ps |
+| Skew at SS | 80 ps (target 75) | `clk` 68.2 ps, `clk_reg` 39.2 ps | `clk` 71.8 ps, `clk_reg` 40.0 ps | 63.8 and 52.9 / 67.0 and 54.2 ps |
+| Early registers' lead on the mean arrival | 70, 53 and 44 ps at SS, TT and FF, within 15 ps | 80.9 and 74.7 ps at SS, 59.4 and 54.5 ps at TT, 47.9 and 43.6 ps at FF | 82.0 and 75.3 ps at SS, 60.1 and 54.8 ps at TT, 48.4 and 43.8 ps at FF | 72.8 and 76.2, 52.9 and 55.6, 42.1 and 44.5 / 73.6 and 77.0, 53.4 and 56.1, 42.3 and 44.8 ps |
+| Port budgets | 500, 580 and 890 ps from the mean clock arrival | met; port registers within 27.4 ps of the mean | met; within 30.0 ps | 17.3 / 18.1 ps |
+| Aspect ratio, starting utilization | 1.6:1, 52% | 1.595, 52.02% | outline kept | |
+| Outline at RTL freeze | 39,253 um2 (locked goal) | 248.940 x 157.680 um, 39,253 um2 | kept | |
+| Pin sides and south-edge order | probe south, AXI and cross-trigger north | all floorplan checks pass | pin shapes and order kept, hand-off order check passes | |
+| Signal layers | M1 to M7, supplies on M8 and M9 | signals M2 to M7, 0 router violations | 0 router violations, M8 and M9 kept | |
+| DRC | no class of error beyond a stock block's | no marker of a judged rule; 74,568 markers in 15 classes that stock blocks break too (run record r16 lists the classes) | no marker of a judged rule; 74,985 stock-class markers in the same 15 classes | 73,733 / 74,179 markers |
+| LVS, equivalence, RTL match, crossings | pass | pass | pass; equivalence against the frozen synthesized netlist | |
+| Gate-level bench | every run on the synthesized and final netlists | 24 of 24 | 24 of 24 | |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.4% | same bench | |
+| Mutants | 85% over all modules, 70% in control logic | 93% (28 of 30), 100% (20 of 20); the two survivors are argued in the design review | same bench | |
+| SLVT share | at most 28% of cells | 0.6% (358 cells) | 1.0% (544 cells) | 0.6% (352 cells) / 1.0% (624 cells) |
+| Power, workload at 900 MHz | at most 89.8 mW, release 1.0's (goal of release 1.1 on the frozen database) | 89.58 mW, 77.3 mW in the macros | 89.87 mW, 77.3 mW in the macros | 89.8 / 90.1 mW |
+| Static IR drop | 2% per rail | 0.73% (5.09 mV) | 0.73% (5.09 mV) | |
+| Size | about 50,000 placed cells; at most 59,000 (release 1.1); corrected plan 62,655 (implementation plan, section Size) | 56,322 placed cells, 7,553 um2 | 56,555 placed cells, 7,552 um2 | 62,094 cells, 7,932 um2 / 62,333 cells, 7,931 um2 |
+| Hold buffers on shift paths | at most 600 (release 1.1) | 24; 998 hold buffers in all (size report) | | 3,881; 6,972 in all (rebuild r17) |
+| Kit update, +10% wire capacitance | every target met with the banned cells gone | setup +23.1 ps, `clk` 327.8 ps and 71.7 ps, `clk_reg` 312.0 ps and 40.0 ps (ECO margin script) | as measured on the ECO database | setup +19.2 ps, `clk` 324.3 and 67.1 ps, `clk_reg` 318.0 and 54.2 ps |
+| Banned cells of the kit update | none | 231 instances | 0 | |
+| ECO size | at most 300 removed, 900 added, 600 moved, 2,500 nets rerouted | | 231 removed, 463 added, 0 moved, 1,196 nets rerouted | 231 removed, 470 added, 0 moved, 1,207 nets rerouted |
+| Frozen items of the ECO | ports, pins, pin order, outline, clock tree, M8 and M9 | | all 7 items kept | |
+| Scan shift through every chain | 8 chains | pass, 4 chains of 915 and 4 of 914, 305 clock branch changes in 7,308 hops | pass | 3,223 clock branch changes in 7,316 hops (rebuild r17) |
+| Four-state reset | no control output unknown after reset | pass | same RTL | |
+| North-corner congestion (review R11) | | below 70% on every layer | | |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built, port and pin order checks pass | not finished in r23; built on r21's ECO database, port and pin order checks pass | |
 
 ## Status
 
@@ -114,20 +128,30 @@ Closed:
   replaced, setup and hold repaired by cells added on the routed
   database, incremental routes, no banned instance left;
 - the hand-off views of both databases (`make views`, doc/integration.rst);
-- layout pictures and drop maps from the release run.
+- layout pictures and drop maps from the release run;
+- release 1.1's flow: scan chains stitched by clock leaf after the tree,
+  hold buffers read by cause and repaired at FF alone with delay cells,
+  and the slew round on the routed database; on the frozen database of
+  release run r23 the size report's targets (at most 59,000 cells, 600
+  shift hold buffers) and the power goal are met with SIGNOFF PASS on `tae`.
 
 Open for release 1.1:
 
-- the slew miss of r21 above: the long hops between clock leaves of the
-  chains need an electrical repair that holds on the routed wires;
-- the kit update ECO was rebuilt on r21 (464 cells added, 231 removed,
-  1,197 nets rerouted) but its sign-off was not run;
-- the release run, one uninterrupted `make -k signoff` from a clean
-  checkout, has not been made for 1.1, so no figure of 1.1 comes from
-  it, and how far two builds of one commit differ is not yet measured;
+- the release run: r23 was stopped while the sign-off of its ECO database ran, so `tae_eco` has no verdict from it, and one uninterrupted `make -k signoff` that ends with SIGNOFF PASS on both levels is still to be made; run at 15 cores it took longer than the time left (run record r23);
 - the tree is balanced at SS only, and its gated configuration branches
-  arrive 30 to 45 ps early at FF, which keeps about 930 hold buffers on
-  port and register paths (implementation plan, section Timing closure).
+  arrive 30 to 45 ps early at FF, which keeps 974 hold buffers on
+  port, register and macro paths (implementation plan, section Timing
+  closure);
+- the power goal is met by a thin margin: 89.58 mW against 89.8 mW;
+  the macros take 77.3 mW of it, and the flow changes none of
+  their power;
+- the figures of `tae` that the record check compares against were
+  recorded from the sign-off of r21, which failed on the one slew miss
+  that the slew round then mended; the sign-off of r22 and of r23's
+  frozen database found their figures within the 2% of the check;
+- the port registers lie up to 27.4 ps from the mean register
+  arrival (17.3 ps in 1.0), within sign-off's bar; the cause of the rise
+  was not read.
 
 Open for release 1.0:
 
@@ -158,9 +182,13 @@ copy, the floorplan check on a turned macro and swapped pins, the size
 report on a database with an unknown instance, and the probe pin order
 check on a swapped hand-off file.
 
-CI (`.ci/run`) runs `make test`. On this machine the release run took
-67 minutes from synthesis to the frozen GDS, 18 for the kit update ECO
-and about 35 for each sign-off run; `make test` took 12 minutes.
+CI (`.ci/run`) runs `make test`, which took 12 minutes on this machine.
+In release run r23, at `make -j3` on 15 cores, the frozen GDS was ready
+139 minutes after the start (61 of them in the detailed route and 24 in
+the slew round, most of that in the router's set-up), the ECO GDS 56
+minutes later, and the sign-off of the frozen database took about 70
+minutes beside the ECO. Release run r16 of 1.0 took 67 minutes to the
+frozen GDS, 18 for the ECO and about 35 for each sign-off.
 
 ## Documents
 
