@@ -897,8 +897,8 @@ the edits whose pin the router cannot reach (DRT-1231) loses its wire
 too, and the router runs again. The first try of such an ECO, on the
 routed database of r05 with both corners loaded and the wires left in
 place, did not converge (run record r06). The round of section Kit
-update ECO adds 470 cells in release run r16 and routes them with no
-violation.
+update ECO adds 470 cells in release run r16 and 463 in release run
+r25 of release 1.1, and routes them with no violation.
 
 Kit update margins
 ==================
@@ -981,7 +981,7 @@ or a failing test, and its commit cites it.
 Size
 ====
 
-The frozen final database of release run r23 holds 56,322 placed
+The frozen final database of release run r25 holds 56,322 placed
 standard cells with 7,553 um2 of cell area and 7,320 registers at six engines, against
 the requirement of about 50,000 placed cells and the target of release
 1.1 of at most 59,000. Release 1.0 held 62,094 (run r16). Macros, taps,
@@ -1016,7 +1016,8 @@ targets of release 1.1.
 The rows of release 1.0 and release 1.1 are given below. Release 1.0 is
 its rebuild r17 at the first hold round after the global route, where
 every hold buffer of 1.0 is in place and no fill yet. Release 1.1 is the
-final database of release run r23. Registers are flip-flops, and the 43 clock
+final database of release run r25 (the same database as release runs
+r23 and r24). Registers are flip-flops, and the 43 clock
 gates are not counted among them.
 
 =========================== ========= ========== ========= ==========
@@ -1106,7 +1107,7 @@ history write copy and the eight 32-bit staging words, and each has a
 and the trigger and the scenario come below theirs.
 
 The cells added by the flow came to 13,269 in run r12, near the 15,000
-estimated, and come to 6,936 in release run r23. The macro inputs take few
+estimated, and come to 6,936 in release run r25. The macro inputs take few
 hold buffers, because the macro clock pins are fed ahead of the register
 leaves (section Clock tree). The input ports keep 319, from the minimum
 input delay of 0 ps at the mean register clock arrival, which the early
@@ -1620,4 +1621,30 @@ Hold WNS at FF                  +6.9 ps      +6.9 ps
 ``clk_reg`` skew at SS          54.2 ps      54.2 ps
 Placed cells                    62,094       62,333
 SLVT cells                      352          624
+=============================== ============ ============
+
+The ECO of release run r25 of release 1.1 took 25 minutes on the frozen
+database of the same run. The banned instance check found the same 231
+instances, and the edits decomposed each into two allowed cells. The
+setup round added 462 cells, removed the 231, resized two and rerouted
+1,194 nets, and the hold round added one cell and rerouted two nets;
+both detailed routes ended with no violation, and no start cell moved.
+The SLVT cells went from 358 to 544, 1.0% of the cells. The figures
+below are sign-off's, each database timed with its own extraction
+rules, and the project's clock tree report at SS; the +10% row of the
+frozen database is the ECO margin script's.
+
+=============================== ============ ============
+Quantity                        Frozen       ECO
+=============================== ============ ============
+Banned instances                231          0
+Setup WNS at SS                 +38.1 ps     +38.1 ps
+Setup WNS at SS, +10% wire cap. +23.1 ps
+Hold WNS at FF                  +4.9 ps      +5.4 ps
+``clk`` insertion at SS         319.0 ps     327.9 ps
+``clk`` skew at SS              68.2 ps      71.8 ps
+``clk_reg`` insertion at SS     305.7 ps     312.0 ps
+``clk_reg`` skew at SS          39.2 ps      40.0 ps
+Placed cells                    56,322       56,554
+SLVT cells                      358          544
 =============================== ============ ============

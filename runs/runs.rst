@@ -35,6 +35,10 @@ r21 7dc1f41 6       GDS        +38.1    0        +4.9       none     see r21  7,
 r22 fc543b5 6       GDS        +38.1    0        +4.9       none     0        7,553                                    0.73%
 r23 dd63ea0 6       GDS        +38.1    0        +4.9       none     0        7,553           319.0          68.2      0.73%
 r23 dd63ea0 6       ECO        see r23                      none                              327.9          71.8
+r24 6cd9ae0 6       GDS        +38.1    0        +4.9       none     0        7,553           319.0          68.2      0.73%
+r24 6cd9ae0 6       ECO        +38.1    0        +5.4       none     0        7,552           327.9          71.8      0.73%
+r25 14616fe 6       GDS        +38.1    0        +4.9       none     0        7,553           319.0          68.2      0.73%
+r25 14616fe 6       ECO        +38.1    0        +5.4       none     0        7,552           327.9          71.8      0.73%
 === ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
 
 Slack is at SS for setup and at FF for hold. Insertion and skew are those
@@ -44,7 +48,7 @@ frozen RTL of commit 3671201; the commit named is that of the stage
 scripts. From r11 on the skew leaves out the two registers that the
 tree clocks early by design. The figures of r12 and r14 are the
 project's single-corner timing on the extracted final database, and the
-ECO row of r16 is timed with the kit update's extraction rules. The setup and hold figures of r10 are the
+ECO rows are timed with the kit update's extraction rules. The setup and hold figures of r10 are the
 flow's own, from its extracted routed database. DRC counts the markers that
 sign-off judges. IR drop is the worst static drop of either rail, a
 vectorless estimate in r03 and sign-off's at the workload's power from

@@ -11,13 +11,16 @@ write event records that software reads over a 32-bit AXI4-Lite slave at
 half the core clock. The block is implemented flat as the level `tae` on
 ASAP7 at 900 MHz with fourteen SRAM macros.
 
-![The final frozen database of release run r23, standard cells by unit and the macros](doc/tae_final.png)
+![The final frozen database of release run r25, standard cells by unit and the macros](doc/tae_final.png)
 
-The picture shows the final frozen database of release run r23 (the
-stage scripts of release 1.1), drawn by `scripts/layout_picture.sh`.
-`doc/tae_placed.png` shows its placed database, and `doc/tae_drop_vdd.png`
-and `doc/tae_drop_vss.png` its static drop, drawn by `scripts/drop_map.py`
-from the sign-off output of the frozen database. `doc/tae_eco.png` shows r23's kit update ECO database.
+The picture shows the final frozen database of release 1.1, drawn by
+`scripts/layout_picture.sh`. `doc/tae_placed.png` shows its placed
+database, and `doc/tae_drop_vdd.png` and `doc/tae_drop_vss.png` its
+static drop, drawn by `scripts/drop_map.py` from the sign-off output of
+the frozen database. `doc/tae_eco.png` shows the kit update ECO
+database. Drawn again from the databases and sign-off output of release
+run r25, every one of the five pictures came out byte-identical to the
+committed file, so the committed pictures are those of release 1.1.
 
 ## Releases
 
@@ -26,33 +29,45 @@ which started as one `make -k signoff` from a clean checkout with an
 empty build folder at commit d0faa25, and gave SIGNOFF PASS on both
 levels after the fixes of commits 6b205a3 and ac86383 (run record r16).
 
-Release 1.1 wins back area and power in the flow alone, with the RTL,
-constraints, uncertainty, derates and port budgets of 1.0. The scan
-chains are stitched again by clock leaf after the tree, hold is
-repaired only by rounds at FF alone after the global route, with the
-kit's delay cells, and a slew round on the routed database buffers the
-long shift hops between leaves (implementation plan, sections Scan,
-Timing closure and Size). Release 1.1 is not released yet: its release
-run has not ended with SIGNOFF PASS on both levels.
+Release 1.1 is commit 14616fe. It wins back area and power in the flow
+alone, with the RTL, constraints, uncertainty, derates and port budgets
+of 1.0. The scan chains are stitched again by clock leaf after the
+tree, hold is repaired only by rounds at FF alone after the global
+route, with the kit's delay cells, and a slew round on the routed
+database buffers the long shift hops between leaves (implementation
+plan, sections Scan, Timing closure and Size).
 
-Release run r23 is one `make -k -j3 signoff` from a clean checkout of
-commit dd63ea0 with an empty build folder (run record r23). It rebuilt the frozen database from synthesis to the GDS, and its sign-off of the frozen database gave SIGNOFF PASS on `tae` with `--release` (30 checks passed; not applicable: frozen, antenna, rebuilt, levels). Every project check on the frozen database passed: scan shift, four-state reset, clock tree at SS, TT and FF, congestion, final targets, floorplan and scan targets, the ECO margin script and the size report. The kit update ECO was built on it (463 cells added, 231 removed, 1,196 nets rerouted), and its project checks passed: banned instances, clock tree at SS, TT and FF, scan shift and final targets. The run was stopped while the sign-off of the ECO database was still running, so no SIGNOFF verdict of `tae_eco` and no exit status of the run exist, and the hand-off views of the ECO database are not all built.
+Its figures come from release run r25: one `make -k -j3 signoff` from a
+clean checkout of commit 14616fe with an empty build folder and an
+empty home folder, at the pinned thread counts, which ended after 127
+minutes with exit status 0 (run record r25). Both levels gave SIGNOFF
+PASS with `--release`: `tae` with 30 checks passed (not applicable:
+frozen, antenna, rebuilt, levels), `tae_eco` with 31 (not applicable:
+antenna, rebuilt, levels). Every project check passed on both
+databases, and both view sets were built with their port checks
+passing.
 
-`runs/signoff.csv` holds the figures that r23's record checks compare
-against, recorded before it: those of `tae` from the sign-off of
-development run r21, and those of `tae_eco` from the sign-off of r21's
-kit update ECO, which gave SIGNOFF PASS (run records r21 and r22).
+`runs/signoff.csv`, which the record checks of r25 compare against, was
+recorded with `--record` before r25 from the databases of release run
+r24 (commit 6cd9ae0, the same stage scripts), which had ended with exit
+status 0 and SIGNOFF PASS on both levels itself (run record r24).
 
-Two builds of one commit: release 1.0 rebuilt from a clean checkout of
+Two builds: release runs r24 (commit 6cd9ae0) and r25 (commit 14616fe,
+which changes only the recorded figures), each from an empty folder,
+made the same synthesized netlist, final frozen database, frozen Liberty
+views and LEF, ECO database and ECO netlist, byte for byte; their GDS
+files differed only in the dates in their headers. Every figure of
+r25's sign-off reports equals that of the record runs on r24's
+databases but the time that the RTL simulation took, and so do the
+project check figures that were read in both runs (clock tree report of
+the frozen database, scan shift, size report, ECO margin). Release run
+r23 (commit dd63ea0) gave the same frozen figures; its files were not
+compared by checksum. Release 1.0 rebuilt from a clean checkout of
 commit 3ce0b6f and an empty folder gave setup +35.0 ps at SS where r16
 gave +42.6 ps, hold +4.9 ps at FF for +6.3 ps, 62,078 placed standard
 cells for 62,094 and 475 ECO cells added for 470; each figure stayed
-within the 2% of the record check. Release run r23, from an empty
-folder, and development build r22, whose stages up to the detailed route
-had been made by earlier runs of the same stage scripts, gave
-byte-identical netlists, databases and routed database at every stage
-compared, from synthesis to the final frozen database; only the date
-line of the extracted SPEF differed.
+within the 2% of the record check, but release 1.0's own figures came
+from a build folder in which steps were run again after fixes.
 
 ## Targets and results
 
@@ -60,13 +75,14 @@ Timing is sign-off's, with extracted parasitics, 5% OCV and 35 ps of
 setup and 8 ps of hold uncertainty. The clock tree figures are the
 project's clock tree report on the same extracted database. The frozen
 database is timed with the kit's extraction rules, the ECO database with
-the kit update's (10% more wire capacitance on M1 to M7). The frozen
-figures of release 1.1 are from release run r23. Its ECO database was not signed off, so the ECO column gives the sign-off figures of r21's kit update ECO (SIGNOFF PASS, run record r22), whose frozen database differs from r23's by the one buffer of the slew round, and r23's own project checks for the clock tree, the early registers, the SLVT share, the ECO size and scan shift. Each figure
-of release 1.0 that changed is given beside them, from release run r16.
+the kit update's (10% more wire capacitance on M1 to M7). The figures
+of release 1.1, frozen and ECO, are from release run r25 at commit
+14616fe. Each figure of release 1.0 that changed is given beside them,
+from release run r16 unless the cell names its rebuild r17.
 
 | Target | Specification | Frozen database, 1.1 | ECO database, 1.1 | Release 1.0 where changed, frozen / ECO |
 |---|---|---|---|---|
-| Core clock, setup at SS | 900 MHz | WNS +38.1 ps, TNS 0; +87.8 ps at TT, +114.1 ps at FF | WNS +37.6 ps, TNS 0; +87.0 ps at TT, +113.6 ps at FF | +42.6, +88.8, +114.6 / +35.5, +88.2, +114.0 ps |
+| Core clock, setup at SS | 900 MHz | WNS +38.1 ps, TNS 0; +87.8 ps at TT, +114.1 ps at FF | WNS +38.1 ps, TNS 0; +87.0 ps at TT, +113.6 ps at FF | +42.6, +88.8, +114.6 / +35.5, +88.2, +114.0 ps |
 | Hold | no violation at any corner | +4.9 ps at FF, +13.1 ps at TT, +20.8 ps at SS | +5.4 ps at FF, +15.5 ps at TT, +24.0 ps at SS | +6.3, +11.6, +24.6 / +6.9, +12.3, +25.4 ps |
 | Register clock | 450 MHz, divided in the block | timed with the core clock in both modes | as frozen | |
 | Shift mode | 100 MHz, 4.0 ns port budgets | setup +5.31 ns at SS, hold as in functional mode | setup +5.30 ns at SS | +5.37 / +5.34 ns |
@@ -80,7 +96,7 @@ of release 1.0 that changed is given beside them, from release run r16.
 | Outline at RTL freeze | 39,253 um2 (locked goal) | 248.940 x 157.680 um, 39,253 um2 | kept | |
 | Pin sides and south-edge order | probe south, AXI and cross-trigger north | all floorplan checks pass | pin shapes and order kept, hand-off order check passes | |
 | Signal layers | M1 to M7, supplies on M8 and M9 | signals M2 to M7, 0 router violations | 0 router violations, M8 and M9 kept | |
-| DRC | no class of error beyond a stock block's | no marker of a judged rule; 74,568 markers in 15 classes that stock blocks break too (run record r16 lists the classes) | no marker of a judged rule; 74,985 stock-class markers in the same 15 classes | 73,733 / 74,179 markers |
+| DRC | no class of error beyond a stock block's | no marker of a judged rule; 74,568 markers in 15 classes that stock blocks break too (run record r16 lists the classes) | no marker of a judged rule; 75,029 stock-class markers in the same 15 classes | 73,733 / 74,179 markers |
 | LVS, equivalence, RTL match, crossings | pass | pass | pass; equivalence against the frozen synthesized netlist | |
 | Gate-level bench | every run on the synthesized and final netlists | 24 of 24 | 24 of 24 | |
 | Coverage | 90% of lines and branches | lines 100%, branches 99.4% | same bench | |
@@ -88,16 +104,16 @@ of release 1.0 that changed is given beside them, from release run r16.
 | SLVT share | at most 28% of cells | 0.6% (358 cells) | 1.0% (544 cells) | 0.6% (352 cells) / 1.0% (624 cells) |
 | Power, workload at 900 MHz | at most 89.8 mW, release 1.0's (goal of release 1.1 on the frozen database) | 89.58 mW, 77.3 mW in the macros | 89.87 mW, 77.3 mW in the macros | 89.8 / 90.1 mW |
 | Static IR drop | 2% per rail | 0.73% (5.09 mV) | 0.73% (5.09 mV) | |
-| Size | about 50,000 placed cells; at most 59,000 (release 1.1); corrected plan 62,655 (implementation plan, section Size) | 56,322 placed cells, 7,553 um2 | 56,555 placed cells, 7,552 um2 | 62,094 cells, 7,932 um2 / 62,333 cells, 7,931 um2 |
+| Size | about 50,000 placed cells; at most 59,000 (release 1.1); corrected plan 62,655 (implementation plan, section Size) | 56,322 placed cells, 7,553 um2 | 56,554 placed cells, 7,552 um2 | 62,094 cells, 7,932 um2 / 62,333 cells, 7,931 um2 |
 | Hold buffers on shift paths | at most 600 (release 1.1) | 24; 998 hold buffers in all (size report) | | 3,881; 6,972 in all (rebuild r17) |
 | Kit update, +10% wire capacitance | every target met with the banned cells gone | setup +23.1 ps, `clk` 327.8 ps and 71.7 ps, `clk_reg` 312.0 ps and 40.0 ps (ECO margin script) | as measured on the ECO database | setup +19.2 ps, `clk` 324.3 and 67.1 ps, `clk_reg` 318.0 and 54.2 ps |
 | Banned cells of the kit update | none | 231 instances | 0 | |
-| ECO size | at most 300 removed, 900 added, 600 moved, 2,500 nets rerouted | | 231 removed, 463 added, 0 moved, 1,196 nets rerouted | 231 removed, 470 added, 0 moved, 1,207 nets rerouted |
+| ECO size | at most 300 removed, 900 added, 600 moved, 2,500 nets rerouted | | 231 removed, 463 added, 0 moved; 1,474 nets rerouted by sign-off's count, 1,196 by the flow's | 231 removed, 470 added, 0 moved, 1,207 nets rerouted by the flow's count |
 | Frozen items of the ECO | ports, pins, pin order, outline, clock tree, M8 and M9 | | all 7 items kept | |
-| Scan shift through every chain | 8 chains | pass, 4 chains of 915 and 4 of 914, 305 clock branch changes in 7,308 hops | pass | 3,223 clock branch changes in 7,316 hops (rebuild r17) |
+| Scan shift through every chain | 8 chains | pass, 4 chains of 915 and 4 of 914, 305 clock branch changes in 7,308 hops | pass, the same chains | 3,223 clock branch changes in 7,316 hops (rebuild r17) |
 | Four-state reset | no control output unknown after reset | pass | same RTL | |
 | North-corner congestion (review R11) | | below 70% on every layer | | |
-| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built, port and pin order checks pass | not finished in r23; built on r21's ECO database, port and pin order checks pass | |
+| Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built, port and pin order checks pass | built, port and pin order checks pass | |
 
 ## Status
 
@@ -128,16 +144,21 @@ Closed:
   replaced, setup and hold repaired by cells added on the routed
   database, incremental routes, no banned instance left;
 - the hand-off views of both databases (`make views`, doc/integration.rst);
-- layout pictures and drop maps from the release run;
+- layout pictures and drop maps from the release run (r25);
 - release 1.1's flow: scan chains stitched by clock leaf after the tree,
   hold buffers read by cause and repaired at FF alone with delay cells,
-  and the slew round on the routed database; on the frozen database of
-  release run r23 the size report's targets (at most 59,000 cells, 600
-  shift hold buffers) and the power goal are met with SIGNOFF PASS on `tae`.
+  and the slew round on the routed database; the size report's targets
+  (at most 59,000 cells, 600 shift hold buffers) and the power goal are
+  met on the frozen database, and every target of release 1.0 on both;
+- release 1.1's release run: r25, one uninterrupted `make -k -j3
+  signoff` from a clean checkout of commit 14616fe and an empty folder,
+  exit status 0, SIGNOFF PASS on `tae` and `tae_eco`, every project
+  check passing and both view sets built (run record r25), with the
+  figures that its record checks compare against recorded before it
+  from release run r24's databases (run record r24).
 
 Open for release 1.1:
 
-- the release run: r23 was stopped while the sign-off of its ECO database ran, so `tae_eco` has no verdict from it, and one uninterrupted `make -k signoff` that ends with SIGNOFF PASS on both levels is still to be made; run at 15 cores it took longer than the time left (run record r23);
 - the tree is balanced at SS only, and its gated configuration branches
   arrive 30 to 45 ps early at FF, which keeps 974 hold buffers on
   port, register and macro paths (implementation plan, section Timing
@@ -145,13 +166,16 @@ Open for release 1.1:
 - the power goal is met by a thin margin: 89.58 mW against 89.8 mW;
   the macros take 77.3 mW of it, and the flow changes none of
   their power;
-- the figures of `tae` that the record check compares against were
-  recorded from the sign-off of r21, which failed on the one slew miss
-  that the slew round then mended; the sign-off of r22 and of r23's
-  frozen database found their figures within the 2% of the check;
 - the port registers lie up to 27.4 ps from the mean register
-  arrival (17.3 ps in 1.0), within sign-off's bar; the cause of the rise
-  was not read.
+  arrival at SS (17.3 ps in 1.0), within sign-off's bar of 55.6 ps. At
+  every corner the farthest is `u_scenario.store_ce[1]`, the scenario
+  macro's chip enable register, late on a leaf of four sinks whose
+  buffer sees 66 ps of input slew (run record r24); release 1.0's
+  database was not read beside it, so why the spread rose is not known.
+- as in 1.0, the two surviving mutants are argued, not killed, and the
+  DRC deck runs on 80 of the die's 400 windows; the size, 56,322 placed
+  cells, stays above the requirement's about 50,000, since the units
+  alone take 49,386.
 
 Open for release 1.0:
 
@@ -161,8 +185,12 @@ Open for release 1.0:
   `--record` cannot share a sign-off run. After the fixes (commits
   6b205a3 and ac86383) the views, the record runs and the release runs
   were made again from the same build folder, whose databases they did
-  not change (run record r16). One `make -k signoff` from an empty
-  folder at the released commit has not been run;
+  not change (run record r16). A later rebuild of commit 3ce0b6f,
+  which changes only the README line that names the release, ran as one
+  uninterrupted `make -k -j3 signoff` from an empty folder for 219
+  minutes, ended with exit status 0 and gave SIGNOFF PASS on both
+  levels; its figures are quoted in section Releases, and its logs are
+  not kept in this repository;
 - the size is 62,094 placed cells against the requirement of about
   50,000; the units alone take 49,386 at six engines, the smallest
   count allowed, and the implementation plan gives the corrected size;
@@ -182,13 +210,14 @@ copy, the floorplan check on a turned macro and swapped pins, the size
 report on a database with an unknown instance, and the probe pin order
 check on a swapped hand-off file.
 
-CI (`.ci/run`) runs `make test`, which took 12 minutes on this machine.
-In release run r23, at `make -j3` on 15 cores, the frozen GDS was ready
-139 minutes after the start (61 of them in the detailed route and 24 in
-the slew round, most of that in the router's set-up), the ECO GDS 56
-minutes later, and the sign-off of the frozen database took about 70
-minutes beside the ECO. Release run r16 of 1.0 took 67 minutes to the
-frozen GDS, 18 for the ECO and about 35 for each sign-off.
+CI (`.ci/run`) runs `make test`, which took 798 s in the CI run of
+commit 14616fe. In release run r25, at `make -j3` on 15 cores, the
+frozen GDS was ready 63 minutes after the start, the ECO GDS 25 minutes
+later, and the whole run took 127 minutes, most of the rest in the
+two sign-off runs side by side; r24 took 70, 100 and 144 minutes. On an
+earlier, slower machine r23 took 139 minutes to the frozen GDS. Release
+run r16 of 1.0 took 67 minutes to the frozen GDS, 18 for the ECO and
+about 35 for each sign-off.
 
 ## Documents
 
