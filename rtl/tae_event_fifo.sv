@@ -82,6 +82,14 @@ module tae_event_fifo #(
   logic [15:0]  drop_count;
   logic         lost_load;
   logic         lost_freeze;
+  logic [7:0]   load_pointer;
+  logic [7:0]   freeze_pointer;
+  logic         load_held;
+  logic         freeze_held;
+  logic         load_in_fifo;
+  logic         freeze_in_fifo;
+  logic         reset_lost_load_q;
+  logic         reset_lost_freeze_q;
   logic [127:0] record;
 
   assign occupancy = write_pointer - read_pointer;
@@ -104,6 +112,34 @@ module tae_event_fifo #(
   // pointers are equal and later edges add nothing
   assign records_lost = (rst | reg_reset_start) ? occupancy : 8'd0;
 
+  // Newest load and freeze records written. Records leave in order, so
+  // the FIFO holds a record of either kind exactly when it still holds
+  // the newest one. A pointer is dropped once a write finds it 128
+  // entries back, which the record can only be if it was read, so that
+  // an old pointer never aliases a later occupied entry.
+  assign load_in_fifo   = load_held & ((load_pointer - read_pointer) < occupancy);
+  assign freeze_in_fifo = freeze_held & ((freeze_pointer - read_pointer) < occupancy);
+
+  always_ff @(posedge clk) begin
+    if (rst | reg_rst) begin
+      load_held   <= 1'b0;
+      freeze_held <= 1'b0;
+    end else if (write_en) begin
+      if (record_load) begin
+        load_pointer <= write_pointer;
+        load_held    <= 1'b1;
+      end else if (write_pointer == {~load_pointer[7], load_pointer[6:0]}) begin
+        load_held    <= 1'b0;
+      end
+      if (freeze_start) begin
+        freeze_pointer <= write_pointer;
+        freeze_held    <= 1'b1;
+      end else if (write_pointer == {~freeze_pointer[7], freeze_pointer[6:0]}) begin
+        freeze_held    <= 1'b0;
+      end
+    end
+  end
+
   // The lost records join the count one edge later, to keep the pointer
   // subtraction out of the counter path. Either reset is still active on
   // that edge, so no record is written before the count is complete.
@@ -111,9 +147,13 @@ module tae_event_fifo #(
     if (rst & reg_rst) begin
       records_lost_q      <= 8'd0;
       records_lost_next_q <= 9'd1;
+      reset_lost_load_q   <= 1'b0;
+      reset_lost_freeze_q <= 1'b0;
     end else begin
       records_lost_q      <= records_lost;
       records_lost_next_q <= {1'b0, records_lost} + 9'd1;
+      reset_lost_load_q   <= (rst | reg_reset_start) & load_in_fifo;
+      reset_lost_freeze_q <= (rst | reg_reset_start) & freeze_in_fifo;
     end
   end
 
@@ -137,6 +177,8 @@ module tae_event_fifo #(
     end else if (rst) begin
       write_pointer <= read_pointer;
       drop_count    <= drop_next;
+      lost_load     <= lost_load | reset_lost_load_q;
+      lost_freeze   <= lost_freeze | reset_lost_freeze_q;
     end else if (write_en) begin
       write_pointer <= write_pointer + 8'd1;
       drop_count    <= 16'd0;
@@ -144,8 +186,8 @@ module tae_event_fifo #(
       lost_freeze   <= 1'b0;
     end else begin
       drop_count  <= drop_next;
-      lost_load   <= lost_load | (record_drop & record_load);
-      lost_freeze <= lost_freeze | (record_drop & freeze_start);
+      lost_load   <= lost_load | reset_lost_load_q | (record_drop & record_load);
+      lost_freeze <= lost_freeze | reset_lost_freeze_q | (record_drop & freeze_start);
     end
   end
 

@@ -97,7 +97,8 @@ module tae_history #(
   // samples already hold indices. The write of the one still in S2 is
   // cancelled when it lies past the last index to keep, which only
   // happens with a length of 2. Only a sample that was written while
-  // the history recorded can start a freeze.
+  // the history recorded can start a freeze, so a freeze start clears
+  // the flag of every later sample in S2 to S4, kept or cancelled.
   assign recording    = ~freezing & ~frozen;
   assign freeze_start = recording & s5_recorded & |(chan_q & freeze_mask);
   assign limiting     = freeze_start | freezing;
@@ -136,9 +137,9 @@ module tae_history #(
       s2_write      <= write_sample;
       s2_bank_write <= {write_sample & base_index[0], write_sample & ~base_index[0]};
       s2_recorded   <= write_sample & ~limiting;
-      s3_recorded   <= s2_recorded;
-      s4_recorded   <= s3_recorded;
-      s5_recorded   <= s4_recorded;
+      s3_recorded   <= s2_recorded & ~freeze_start;
+      s4_recorded   <= s3_recorded & ~freeze_start;
+      s5_recorded   <= s4_recorded & ~freeze_start;
     end
 
   // Status takes the S2 index, so a cancelled write never shows in it
