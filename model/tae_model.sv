@@ -201,6 +201,7 @@ package tae_model_pkg;
 
   localparam int TRIGGER_DELAY    = 4;   // sample edge to the edge after which xtrig_out shows it
   localparam int RECORD_DELAY     = 5;   // sample edge to FIFO write
+  localparam int FREEZE_DELAY     = 5;   // sample edge to the edge on which its freeze takes effect
   localparam int EVENT_LOAD_DELAY = 5;   // sample edge to the start of its event load
   localparam int LOAD_CMD_DELAY   = 2;   // LOAD register edge to the start of its load
   localparam int LOAD_BUSY        = 8;   // load start to the last edge with loading high
@@ -361,6 +362,7 @@ package tae_model_pkg;
     int         freeze_left;
     int         freeze_index;
     bit         freeze_known;
+    longint     freeze_edge;
 
     // Records and FIFO
     record_t  fifo [$];
@@ -551,6 +553,10 @@ package tae_model_pkg;
           register_step(pins);
       end
 
+      // Both domains in reset clear the drop flags, which are then left unchecked
+      if (core_acting && reg_seen)
+        flags_uncertain = 1'b1;
+
       if (core_acting)
         core_reset_actions();
       else
@@ -631,18 +637,22 @@ package tae_model_pkg;
       end
 
       // FIFO write side follows the read side
-      if (scheduled_records.size() > 0 || last_record_write >= now - 2 || dropped != 0)
+      if (scheduled_records.size() > 0 || last_record_write >= now - 2) begin
+        drop_uncertain  = 1'b1;
+        flags_uncertain = 1'b1;
+      end
+      if (dropped != 0)
         drop_uncertain = 1'b1;
       scheduled_records.delete();
       flush_fifo();
     endfunction
 
-    // Records flushed by a reset count as dropped. Their load and freeze flags are
-    // not required to reach lost_load and lost_freeze, since they sit in the macro.
+    // Records flushed by a reset count as dropped, with their flags
     function void flush_fifo();
-      foreach (fifo[i])
-        if (fifo[i].bits[REC_LOAD] || fifo[i].bits[REC_FREEZE])
-          flags_uncertain = 1'b1;
+      foreach (fifo[i]) begin
+        lost_load   = lost_load | fifo[i].bits[REC_LOAD];
+        lost_freeze = lost_freeze | fifo[i].bits[REC_FREEZE];
+      end
       dropped          = saturate(dropped + fifo.size());
       records_dropped += fifo.size();
       fifo.delete();
@@ -704,8 +714,10 @@ package tae_model_pkg;
             commit_waiting = 1'b1;
             commit_command = arrivals[i];
           end
+          // A freeze that takes effect on the HIST_CTRL edge or later stays
           2: begin
-            history_state = 0;
+            if (freeze_edge < arrivals[i].taken)
+              history_state = 0;
           end
           default: ;
         endcase
@@ -749,11 +761,14 @@ package tae_model_pkg;
       end
       // Register reset seen by the core: boundaries near a record are not fixed
       if (reg_seen != reg_seen_last) begin
-        if (last_record_write >= now - 3)
-          drop_uncertain = 1'b1;
+        bit near = (last_record_write >= now - 3);
         foreach (scheduled_records[i])
           if (scheduled_records[i].write_edge <= now + 3)
-            drop_uncertain = 1'b1;
+            near = 1'b1;
+        if (near) begin
+          drop_uncertain  = 1'b1;
+          flags_uncertain = 1'b1;
+        end
       end
       reg_seen_last = reg_seen;
       if (reg_seen)
@@ -887,6 +902,7 @@ package tae_model_pkg;
       bit [11:0] fail_vector = '0;
       bit [7:0]  channels = '0;
       int        index = -1;
+      bit        recorded = 1'b0;
       bit        freeze_now = 1'b0;
 
       while (samples.size() > 0 && samples[0].edge_number < now - EVALUATE_DELAY)
@@ -927,6 +943,7 @@ package tae_model_pkg;
         history_known[index]          = 1'b1;
         history_time[index]           = now;
         write_index = (write_index + 1) % 512;
+        recorded    = (history_state == 0);
         if (history_state == 1) begin
           freeze_left--;
           if (freeze_left == 0)
@@ -956,12 +973,15 @@ package tae_model_pkg;
       trigger_at[(s.edge_number + TRIGGER_DELAY) % 64]   = channels;
       trigger_edge[(s.edge_number + TRIGGER_DELAY) % 64] = s.edge_number + TRIGGER_DELAY;
 
-      // Freeze and event load
-      if ((channels & setup.freeze_mask) != 0 && history_state == 0) begin
+      // Freeze and event load. Only a sample written while the history
+      // records can freeze it: kept samples, cancelled writes and samples
+      // not written while frozen never do.
+      if ((channels & setup.freeze_mask) != 0 && recorded) begin
         history_state = 1;
         freeze_left   = (setup.freeze_post < 2) ? 2 : int'(setup.freeze_post);
         freeze_index  = index;
-        freeze_known  = (index >= 0);
+        freeze_known  = 1'b1;
+        freeze_edge   = s.edge_number + FREEZE_DELAY;
         freeze_now    = 1'b1;
       end
       if ((channels & setup.load_mask) != 0) begin
@@ -1026,7 +1046,7 @@ package tae_model_pkg;
       r.bits[REC_LOST_FREEZE]   = lost_freeze;
       if (drop_uncertain)
         r.care[REC_DROPPED +: 16] = '0;
-      if (drop_uncertain || flags_uncertain) begin
+      if (flags_uncertain) begin
         r.care[REC_LOST_LOAD]   = 1'b0;
         r.care[REC_LOST_FREEZE] = 1'b0;
       end
@@ -1150,9 +1170,11 @@ package tae_model_pkg;
       end else if (a == ADDR_HIST_CTRL) begin
         if (w_strb[0] && w_data[0]) begin
           command_t c;
+          // The first sample written again is the one taken on the next
+          // edge, which the model resolves EVALUATE_DELAY edges later.
           c.kind  = 2;
           c.taken = now + 1;
-          c.due   = now + 1;
+          c.due   = now + 1 + EVALUATE_DELAY;
           new_commands.push_back(c);
         end
       end else if (a == ADDR_HIST_ADDR) begin

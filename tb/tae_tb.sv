@@ -1209,6 +1209,59 @@ module tae_tb;
   // Probe history
   // ----------------------------------------------------------------
 
+  // Tagged samples on edges F and F + later, freeze_post 2, and HIST_CTRL
+  // performed on F + 5. The later sample is kept (later 2) or its write is
+  // cancelled (later 3), so it starts no freeze, although its decision on
+  // F + 7 or F + 8 comes after the HIST_CTRL has taken effect on F + 6.
+  task automatic hist_ctrl_meets_freeze(input int later);
+    longint     first;
+    int         freeze_at;
+    bit [31:0]  value;
+    bit [127:0] records [$];
+    bit [1:0]   resp;
+    int         saved = valid_percent;
+
+    valid_percent = 0;
+    collect_records(records);
+
+    // Valid samples on every edge from F - 2 to F + 12
+    wait_register_tick();
+    first = cycle + 3;
+    for (longint k = first - 2; k <= first + 12; k++)
+      schedule_word(k, (k == first || k == first + later) ? tag_word(32'hF1EE_0001) : random_word(), 1'b1);
+
+    // Started on register edge F + 1, the write is performed on F + 5
+    wait_until_tick(first + 1);
+    axi_write(ADDR_HIST_CTRL, 32'h1, 4'hF, resp, 0, 0, 0, 1'b1);
+    if (model.last_write_perform != first + 5)
+      bench_fail($sformatf("bench fault: HIST_CTRL performed on edge %0d, planned on %0d", model.last_write_perform,
+                           first + 5));
+    wait_ticks(30);
+    freeze_at = model.freeze_index;
+
+    // Samples from F + 6 on are written after the three of the first freeze
+    read_register(ADDR_HIST_STATUS, value);
+    expect_value($sformatf("HIST_STATUS frozen, tagged sample %0d after F", later), value[29], 0);
+    expect_value($sformatf("HIST_STATUS freezing, tagged sample %0d after F", later), value[28], 0);
+    expect_value($sformatf("HIST_STATUS freeze index, tagged sample %0d after F", later), value[24:16], freeze_at);
+    expect_value($sformatf("HIST_STATUS next write index, tagged sample %0d after F", later), value[8:0],
+                 (freeze_at + 10) % 512);
+
+    collect_records(records);
+    expect_value($sformatf("records of tagged samples 0 and %0d after F", later), records.size(), 2);
+    if (records.size() == 2) begin
+      expect_value("record time of the sample on F", record_field(records[0], REC_TIME, 48), time_of(first));
+      expect_value("record freeze flag of the sample on F", records[0][REC_FREEZE], 1);
+      expect_value("record index of the sample on F", record_field(records[0], REC_INDEX, 9), freeze_at);
+      expect_value($sformatf("record time of the sample on F + %0d", later), record_field(records[1], REC_TIME, 48),
+                   time_of(first + later));
+      expect_value($sformatf("record freeze flag of the sample on F + %0d", later), records[1][REC_FREEZE], 0);
+      expect_value($sformatf("record index of the sample on F + %0d", later), record_field(records[1], REC_INDEX, 9),
+                   (freeze_at + later) % 512);
+    end
+    valid_percent = saved;
+  endtask
+
   task automatic test_history();
     program_t   p;
     bit [31:0]  value;
@@ -1232,6 +1285,10 @@ module tae_tb;
     write_scenario(3, p);
     p.freeze_post = 9'd511;
     write_scenario(4, p);
+    p.engines[0].accept_mask = 8'h01;
+    p.freeze_mask = 8'h01;
+    p.freeze_post = 9'd2;
+    write_scenario(5, p);
     load_scenario(1);
 
     // Recording
@@ -1296,6 +1353,13 @@ module tae_tb;
       end_freeze();
       wait_ticks(20);
     end
+
+    // A kept sample and a cancelled write meet a HIST_CTRL before their decisions
+    load_scenario(5);
+    hist_ctrl_meets_freeze(3);
+    end_freeze();
+    hist_ctrl_meets_freeze(2);
+    end_freeze();
 
     // freeze_post 511 keeps the freezing sample and 511 after it
     load_scenario(4);
@@ -1585,6 +1649,29 @@ module tae_tb;
       bench_fail("expected one load record after the core reset");
     else
       expect_value("records lost to the core reset", record_field(records[0], REC_DROPPED, 16), 10);
+
+    // A load record and a freeze record left in the FIFO by a core reset
+    p.engines[1].accept_mask = 8'h02;
+    p.freeze_mask = 8'h02;
+    write_scenario(4, p);
+    load_scenario(4);
+    schedule_word(cycle + 2, tag_word(32'h0C0D_0002), 1'b1);
+    wait_ticks(60);
+    rst_n = 1'b0;
+    wait_ticks(6);
+    rst_n = 1'b1;
+    while (model.core_in_reset())
+      wait_ticks(1);
+    write_register(ADDR_LOAD, 32'd4);
+    wait_ticks(20);
+    collect_records(records);
+    if (records.size() != 1 || !records[0][REC_LOAD]) begin
+      bench_fail("expected one load record after the second core reset");
+    end else begin
+      expect_value("records flushed by the core reset", record_field(records[0], REC_DROPPED, 16), 2);
+      expect_value("lost_load after the core reset", records[0][REC_LOST_LOAD], 1);
+      expect_value("lost_freeze after the core reset", records[0][REC_LOST_FREEZE], 1);
+    end
   endtask
 
   // ----------------------------------------------------------------
@@ -1614,6 +1701,8 @@ module tae_tb;
     set_state(p, 1, 1, 1, .pred_en(1), .fail(1));
     p.engines[1].fail_mask = 8'h20;
     write_scenario(1, p);
+    p.freeze_mask = 8'h01;
+    write_scenario(2, p);
     load_scenario(1);
     collect_records(records);
     write_register(ADDR_HIST_ADDR, 32'h55);
@@ -1674,6 +1763,22 @@ module tae_tb;
     expect_value("records dropped by the register reset", record_field(record, REC_DROPPED, 16), 9);
     valid_percent = 0;
     collect_records(records);
+
+    // A load record and a freeze record left in the FIFO by a register reset
+    load_scenario(2);
+    schedule_word(cycle + 2, tag_word(32'h5E6E_0001), 1'b1);
+    wait_ticks(60);
+    reg_rst_n = 1'b0;
+    wait_ticks(6);
+    reg_rst_n = 1'b1;
+    while (model.reg_in_reset())
+      wait_ticks(1);
+    schedule_word(cycle + 2, tag_word(32'h5E6E_0001), 1'b1);
+    read_record(record);
+    expect_value("accept vector after the second register reset", record_field(record, REC_ACCEPT, 12), 1);
+    expect_value("records flushed by the register reset", record_field(record, REC_DROPPED, 16), 2);
+    expect_value("lost_load after the register reset", record[REC_LOST_LOAD], 1);
+    expect_value("lost_freeze after the register reset", record[REC_LOST_FREEZE], 1);
   endtask
 
   // ----------------------------------------------------------------
