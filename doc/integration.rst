@@ -180,9 +180,11 @@ loads, derates or a driving cell. The points below follow from that.
   models give.
 * ``clk_reg`` is made inside the block, where no model arc can start, so
   the AXI4-Lite ports are modelled against ``clk`` through the register
-  clock gate. The top times them as two-cycle paths of ``clk`` (setup
-  multicycle 2, hold multicycle 1), aligned to ``s_axi_phase`` as given
-  in section Register clock alignment.
+  clock gate. The three ready outputs, which a core reset changes on any
+  core edge, and ``s_axi_phase`` are one-cycle paths of ``clk`` with the
+  890 ps budget. The top times the other AXI4-Lite ports as two-cycle
+  paths of ``clk`` (setup multicycle 2, hold multicycle 1), aligned to
+  ``s_axi_phase`` as given in section Register clock alignment.
 * ``rst_n`` and ``reg_rst_n`` are asynchronous and synchronized inside,
   so they have no arc. ``test_mode`` and ``scan_en`` are held constant
   and have no arc either, and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``

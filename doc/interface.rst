@@ -109,27 +109,36 @@ reported.
 The table below gives what each reset alone does. Registers not named keep
 their contents.
 
-=================================== =========================================================
-Core reset alone                    Register reset alone
-=================================== =========================================================
-capture stage, predicate pipeline,  AXI slave: held addresses, data and responses are
-engine states and counters are      dropped, ``HIST_ADDR`` is cleared
-cleared
-every engine is disarmed, and       FIFO read side: the read pointer follows the write
-event-triggered loads are disabled  pointer, so the FIFO is empty when the reset ends
-history write index, freeze state   records in the FIFO when the reset starts, and records
-and pending history reads are       produced during it, are counted as dropped by the core
-cleared                             domain
-load sequencer, pending load and    the core domain keeps capturing, evaluating and
-waiting row commit are cleared      triggering
-FIFO write side: the write pointer  staging words keep their contents
-follows the read pointer, and the
-records lost are the drop count
-of the next record
-``xtrig_out`` is low                ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
-``s_axi_awready``, ``wready`` and   all three ``s_axi_*ready`` outputs are low
-``arready`` are low
-=================================== =========================================================
++-------------------------------------+-----------------------------------------------------------+
+| Core reset alone                    | Register reset alone                                      |
++=====================================+===========================================================+
+| capture stage, predicate pipeline,  | AXI slave: held addresses, data and responses are         |
+| engine states and counters are      | dropped, ``HIST_ADDR`` is cleared. A write performed on   |
+| cleared                             | the first register edge of the reset takes effect, and    |
+|                                     | its response is dropped                                   |
++-------------------------------------+-----------------------------------------------------------+
+| every engine is disarmed, and       | FIFO read side: the read pointer follows the write        |
+| event-triggered loads are disabled  | pointer, so the FIFO is empty when the reset ends         |
++-------------------------------------+-----------------------------------------------------------+
+| history write index, freeze state   | records in the FIFO when the reset starts, and records    |
+| and pending history reads are       | produced during it, are counted as dropped by the core    |
+| cleared                             | domain, with their flags                                  |
++-------------------------------------+-----------------------------------------------------------+
+| load sequencer, pending load and    | the core domain keeps capturing, evaluating and           |
+| waiting row commit are cleared      | triggering                                                |
++-------------------------------------+-----------------------------------------------------------+
+| FIFO write side: the write pointer  | staging words keep their contents                         |
+| follows the read pointer, and the   |                                                           |
+| records lost are added to the drop  |                                                           |
+| count of the next record, and their |                                                           |
+| load and freeze flags to its lost   |                                                           |
+| flags                               |                                                           |
++-------------------------------------+-----------------------------------------------------------+
+| ``xtrig_out`` is low                | ``s_axi_bvalid`` and ``s_axi_rvalid`` are low             |
++-------------------------------------+-----------------------------------------------------------+
+| ``s_axi_awready``, ``wready`` and   | all three ``s_axi_*ready`` outputs are low                |
+| ``arready`` are low                 |                                                           |
++-------------------------------------+-----------------------------------------------------------+
 
 Configuration registers, the scenario store and the probe history contents
 have no reset. Staging words keep their contents through either reset.
@@ -137,8 +146,9 @@ have no reset. Staging words keep their contents through either reset.
 The AXI slave accepts no transfer while either domain is in reset. A write
 or read that was accepted before a core reset and still waits for the core
 domain completes with SLVERR (read data 0). These are ``COMMIT`` and the
-``HIST_DATA`` reads. ``LOAD`` and ``HIST_CTRL`` complete at once and are
-not affected.
+``HIST_DATA`` reads. ``LOAD`` and ``HIST_CTRL`` complete at once with
+OKAY, and do nothing if the core domain is in reset on the core edge
+after their perform edge.
 
 Probe port
 ==========
@@ -381,7 +391,9 @@ Case                                 Outcome
 ==================================== ==================================================
 load requested during a load         held as the one pending load. A later request
                                      replaces it. It starts when the running load and
-                                     any waiting commit are done
+                                     any waiting commit are done, on edge Ls+9 of the
+                                     running load, or on Ls+10 when a commit takes the
+                                     store on Ls+9
 commit during a load                 waits until the load ends, then is written at once,
                                      ahead of a pending load. It waits at most 9 core
                                      cycles
@@ -393,10 +405,11 @@ a ``LOAD`` command and an event load the command is taken and the event load is 
 on one core edge
 ==================================== ==================================================
 
-A ``COMMIT`` performed on register edge W with the store idle writes its
-row on core edge W+3 and gets its response on register edge W+4. Behind a
-running load the row is written by edge W+9 and the response comes on
-edge W+10.
+A ``COMMIT`` performed on register edge W takes the store on core edge W+1
+if it is idle, or on edge Ls+8 of a running load, and writes its row on
+the next core edge. Every load that starts after the edge on which the
+commit takes the store reads the new row. The response comes on register
+edge W+4 with the store idle, and by edge W+10 behind a running load.
 
 Probe history
 =============
@@ -411,10 +424,13 @@ written ``freeze_post`` samples after the freezing sample, and stops. It
 stays frozen until software writes ``HIST_CTRL``, and then records again
 from the next index. Freeze requests while the history is freezing or
 frozen are ignored. A ``HIST_CTRL`` write ends a freeze in either state.
-The freeze decision is taken four core cycles after its sample is
-captured, so a sample that is still in the pipeline when ``HIST_CTRL`` is
-taken can start a new freeze, and where the two meet in one cycle the
-freeze start wins.
+Only a sample that the history writes while it records, and not as one
+of the samples kept after a freezing sample, can start a freeze, and only
+if the history still records when its decision takes effect, on core edge
+n+5 for the sample taken on edge n. A ``HIST_CTRL`` performed on register
+edge W takes effect on core edge W+1. Every sample from the one taken on
+that edge is written, and a decision on edge W+1 is judged against the
+state before the ``HIST_CTRL``.
 
 A sample that is not written (while the history is frozen) carries the
 next write index in its event record.
@@ -423,7 +439,9 @@ An entry is read over ``HIST_ADDR`` and ``HIST_DATA0`` to ``HIST_DATA7``.
 A read of an entry that is being written in the same cycle is not
 possible, because writes alternate between two banks and a read waits at
 most one cycle for its bank. Reading an entry while the history records
-returns the entry as it is at the read, which can be a newer sample.
+returns the entry as it is at the read, which can be a newer sample. A
+``HIST_DATA`` read uses ``HIST_ADDR`` as it is after the register edge of
+its address handshake.
 
 Event records and FIFO
 ======================
@@ -454,8 +472,9 @@ Bits       Field           Content
 ========== =============== =====================================================
 
 A load record has ``accept`` and ``fail`` 0. Its ``time`` and ``index``
-belong to the sample taken on edge Ls-2, which is the first that the old
-program does not evaluate.
+belong to the sample taken on edge Ls-2 (for a word that is not a sample,
+its ``probe_time`` and the next write index), which is the first that the
+old program does not evaluate.
 
 When the FIFO holds 128 records, new records are dropped and counted, and
 ``lost_load`` and ``lost_freeze`` collect their flags. The next record
@@ -476,8 +495,8 @@ Address   Name           Access Content
 ========= ============== ====== ==========================================================
 0x000     ID             RO     [31:16] 0x7AE1, [15:8] 0x01, [7:0] ``N_ENGINES``
 0x004     LOAD           WO     [2:0] scenario to load
-0x008     STATUS         RO     [2:0] scenario of the last load started, [3] loading,
-                                [4] load pending, [5] engines armed, [6] event loads
+0x008     STATUS         RO     [2:0] scenario of the last load started, 0 after a
+                                core reset, [3] loading, [4] load pending, [5] engines armed, [6] event loads
                                 enabled, [7] commit waiting, [15:8] FIFO occupancy
                                 (0 to 128), [16] history freezing, [17] history frozen
 0x00C     HIST_CTRL      WO     [0] 1 ends a freeze
@@ -495,7 +514,8 @@ Address   Name           Access Content
 
 ``STAGE`` words and ``HIST_ADDR`` honour the byte strobes. ``LOAD``,
 ``HIST_CTRL`` and ``COMMIT`` act on a write with ``wstrb[0]`` set, and a
-write without it completes with OKAY and does nothing. A write to a
+write without it completes with OKAY on its perform edge and does
+nothing. A write to a
 read-only or unmapped address and a read of an unmapped address complete
 with SLVERR and do nothing, and the read returns 0. An address whose bits
 1:0 are not 0 is unmapped. A read of a write-only register returns 0 with
@@ -522,9 +542,30 @@ register edge, and ``HIST_DATA`` reads up to eight more.
 The outcome where a read and a write meet on one register is fixed. A read
 whose address handshake is on an edge before the one on which the write is
 performed returns the old value, and one whose handshake is on that edge
-or later returns the new value. Register values that the core domain
-updates (``STATUS``, ``HIST_STATUS`` and the event FIFO) are read as they
-are at the register edge on which the data is taken.
+or later returns the new value. A read whose data is taken on register
+edge D shows what the core domain has done up to core edge D-1
+(``STATUS``, ``HIST_STATUS`` and the event FIFO). An ``EVENT`` read takes
+the front record on the register edge after its address handshake, and a
+read of ``EVENT3`` pops it on that edge.
+
+The core domain changes those values on the core edges below.
+
+=================================================================== =========================================
+Event                                                               Core edge
+=================================================================== =========================================
+sample taken on edge n written to the history                       n+2
+freeze started by the sample of edge n: freezing, freeze index      n+5
+history frozen                                                      the edge that writes the last kept
+                                                                    sample, or n+5 if it is already written
+load starting on Ls: ``STATUS[2:0]``, [3] set, [6] set              Ls
+end of that load: ``STATUS[3]`` clear, [5] set                      Ls+9
+load that has to wait: ``STATUS[4]`` set, and clear                 the edge on which it would have started,
+                                                                    and its own Ls
+``COMMIT`` performed on W that waits: ``STATUS[7]`` set, and clear  W+1, and the edge on which it takes the
+                                                                    store
+record of the sample of edge n written to the FIFO                  n+5 (a load record on Ls+3)
+core reset: all that it clears is cleared                           by its third core edge
+=================================================================== =========================================
 
 Test ports
 ==========
