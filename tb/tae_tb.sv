@@ -1262,6 +1262,67 @@ module tae_tb;
     valid_percent = saved;
   endtask
 
+  // Tagged sample on F and two samples after it, freeze_post 5, and
+  // HIST_CTRL while three kept samples are still to come. Eight samples
+  // after the HIST_CTRL then run past the point where it would have stopped.
+  task automatic hist_ctrl_while_freezing();
+    int         freeze_at;
+    bit [31:0]  value;
+    bit [127:0] records [$];
+    int         saved = valid_percent;
+
+    valid_percent = 0;
+    collect_records(records);
+
+    // Freezing, with three kept samples to come
+    schedule_word(cycle + 2, tag_word(32'hF1EE_0001), 1'b1);
+    schedule_word(cycle + 3, random_word(), 1'b1);
+    schedule_word(cycle + 4, random_word(), 1'b1);
+    wait_ticks(20);
+    freeze_at = model.freeze_index;
+    read_register(ADDR_HIST_STATUS, value);
+    expect_value("HIST_STATUS freezing before HIST_CTRL", value[28], 1);
+    expect_value("HIST_STATUS frozen before HIST_CTRL", value[29], 0);
+    expect_value("HIST_STATUS freeze index before HIST_CTRL", value[24:16], freeze_at);
+    expect_value("HIST_STATUS next index before HIST_CTRL", value[8:0], (freeze_at + 3) % 512);
+
+    // HIST_CTRL ends the freeze at once
+    write_register(ADDR_HIST_CTRL, 32'h1);
+    wait_ticks(12);
+    read_register(ADDR_HIST_STATUS, value);
+    expect_value("HIST_STATUS freezing after HIST_CTRL while freezing", value[28], 0);
+    expect_value("HIST_STATUS frozen after HIST_CTRL while freezing", value[29], 0);
+
+    // Recording goes on past the samples the freeze would have kept
+    for (int k = 2; k < 10; k++)
+      schedule_word(cycle + k, random_word(), 1'b1);
+    wait_ticks(20);
+    read_register(ADDR_HIST_STATUS, value);
+    expect_value("HIST_STATUS freezing after eight more samples", value[28], 0);
+    expect_value("HIST_STATUS frozen after eight more samples", value[29], 0);
+    expect_value("HIST_STATUS next index after eight more samples", value[8:0], (freeze_at + 11) % 512);
+
+    // A new freeze request is honoured
+    schedule_word(cycle + 2, tag_word(32'hF1EE_0001), 1'b1);
+    wait_ticks(20);
+    read_register(ADDR_HIST_STATUS, value);
+    expect_value("HIST_STATUS freezing on a request after HIST_CTRL", value[28], 1);
+    expect_value("HIST_STATUS freeze index of a request after HIST_CTRL", value[24:16], (freeze_at + 11) % 512);
+
+    collect_records(records);
+    expect_value("records of the tagged samples around HIST_CTRL", records.size(), 2);
+    if (records.size() == 2) begin
+      expect_value("record freeze flag of the sample before HIST_CTRL", records[0][REC_FREEZE], 1);
+      expect_value("record index of the sample before HIST_CTRL", record_field(records[0], REC_INDEX, 9), freeze_at);
+      expect_value("record freeze flag of the sample after HIST_CTRL", records[1][REC_FREEZE], 1);
+      expect_value("record index of the sample after HIST_CTRL", record_field(records[1], REC_INDEX, 9),
+                   (freeze_at + 11) % 512);
+    end
+
+    end_freeze((freeze_at + 12) % 512);
+    valid_percent = saved;
+  endtask
+
   task automatic test_history();
     program_t   p;
     bit [31:0]  value;
@@ -1360,6 +1421,10 @@ module tae_tb;
     end_freeze();
     hist_ctrl_meets_freeze(2);
     end_freeze();
+
+    // HIST_CTRL while freezing
+    load_scenario(1);
+    hist_ctrl_while_freezing();
 
     // freeze_post 511 keeps the freezing sample and 511 after it
     load_scenario(4);
