@@ -276,25 +276,49 @@ global_route -end_incremental \
 # ------------------------------------------------------------------
 
 # The router can stop on a pin without an access point (DRT-1231) on
-# a net beside the edits. That net loses its wire too, and the router
-# runs again.
+# a net beside the edits. It names the pin only in its log, so the
+# route is logged to a file of its own. The pin's net loses its wire
+# too, and the router runs again.
 set_thread_count $route_threads
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc [file join $reports ${stage}_drc.rpt] -verbose 1} message]} {
+  set route_log [file join $reports ${stage}_route_${attempt}.log]
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc [file join $reports ${stage}_drc.rpt] -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
     break
   }
-  set nets [regexp -all -inline {DRT-1231[^\n]*?net (\S+)} $message]
+
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 903 "DRT-1231 names the pin $pin, whose cell is not in the database."
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
   if {$attempt > 2 || ![llength $nets]} {
     utl::error FLW 901 "Detailed route of the ECO failed: $message"
   }
-  foreach {line name} $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      dict set touched $name $net
     }
+    dict set touched [$net getName] $net
   }
-  utl::report "Detailed route again with [expr {[llength $nets] / 2}] more nets unrouted."
+  utl::report "Detailed route again with [llength $nets] more nets unrouted."
 }
 
 if {![design_is_routed]} {
