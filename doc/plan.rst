@@ -978,6 +978,17 @@ aspect ratio of 1.595. That die area is the goal on ``die_area_um2``.
 After the freeze, an RTL change needs a reason from a report, a review
 or a failing test, and its commit cites it.
 
+The RTL was changed once after the freeze, at commit 3c1f4f3, for two
+faults that bench checks show (runs ``reg_reset``, ``core_reset`` and
+``history``). The event FIFO keeps the write pointers of the newest load
+record and the newest freeze record, so that the flags of records that
+either reset discards reach ``lost_load`` and ``lost_freeze`` of the next
+record. The history clears the written-while-recording flag of every
+sample in S2 to S4 when a freeze starts, so that neither a kept sample
+nor one whose write the freeze cancels can start a freeze. The outline
+and floorplan stay as they were. The layout of the changed RTL is not
+signed off yet (run record r26).
+
 Size
 ====
 

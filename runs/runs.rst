@@ -39,13 +39,14 @@ r24 6cd9ae0 6       GDS        +38.1    0        +4.9       none     0        7,
 r24 6cd9ae0 6       ECO        +38.1    0        +5.4       none     0        7,552           327.9          71.8      0.73%
 r25 14616fe 6       GDS        +38.1    0        +4.9       none     0        7,553           319.0          68.2      0.73%
 r25 14616fe 6       ECO        +38.1    0        +5.4       none     0        7,552           327.9          71.8      0.73%
+r26 3c1f4f3 6       ECO stop   see r26                      none     router 0
 === ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
 
 Slack is at SS for setup and at FF for hold. Insertion and skew are those
 of ``clk`` at SS, from the project's clock tree report: with placement
 parasitics in r04, extracted ones from r06 on. Runs r06 to r11 take the
 frozen RTL of commit 3671201; the commit named is that of the stage
-scripts. From r11 on the skew leaves out the two registers that the
+scripts. Run r26 takes the mended RTL of commit 3c1f4f3. From r11 on the skew leaves out the two registers that the
 tree clocks early by design. The figures of r12 and r14 are the
 project's single-corner timing on the extracted final database, and the
 ECO rows are timed with the kit update's extraction rules. The setup and hold figures of r10 are the

@@ -1,0 +1,64 @@
+==================================
+r26: layout of the mended RTL
+==================================
+
+Commit 3c1f4f3, which mends the event FIFO's lost flags across resets
+and the history's freeze flag of samples after a freezing sample (the
+only RTL change after the freeze), run by ``make -k -j3 final eco
+views`` from a clean checkout with an empty build folder and an empty
+home folder, at 4 threads per OpenROAD run and 8 in the detailed route,
+on a 15-core machine. It started at 10:22:17, wrote the frozen GDS at
+11:39 and ended at 11:52:56 with exit status 2, because the kit update
+ECO stopped in its setup round.
+
+Frozen flow
+===========
+
+Synthesis gave 54,644 cells, against 54,502 for the RTL of release 1.1
+(run record r25). Every frozen stage passed. The figures below are the
+flow's own, read from its logs; sign-off was not run on this database.
+
+=============================================== =============== ===============
+Figure                                          r26 (3c1f4f3)   release 1.1
+=============================================== =============== ===============
+Synthesized cells                               54,644          54,502
+Hold buffers of the repair round at FF (grt)    1,383 and 4     not kept
+Worst hold at FF before that round (ps)         -57.1           not kept
+Worst setup after the setup round at grt (ps)   +28.5           not kept
+Detailed route violations, iterations           28,213, 4,805,  not kept
+                                                3,536, 92, 0
+=============================================== =============== ===============
+
+The hold round inserted 1,383 buffers, where run r20 of the same stage
+scripts inserted 996. Why it needs more was not found: the hold report
+by class was not run on this database.
+
+ECO stop
+========
+
+The setup round of the kit update ECO replaced the banned cells and
+repaired setup (flow count: 568 cells added, 284 removed, 1 resized, 0
+moved, 1,477 nets rerouted), and its detailed route stopped in the
+second optimization iteration::
+
+    [ERROR DRT-1231] Pin u_history.stop_index\[0\]$_DFF_P_/SI does not have access point
+    [ERROR FLW-0901] Detailed route of the ECO failed: DRT-1231
+
+The pin's net (``_003630_``) was not touched by the ECO. The ECO script
+was written to unroute a net that DRT-1231 names and route again, but
+it searched the caught error message, which holds only the message
+code, so it found no net and stopped. Commit 445079f looks the pin up in
+a log of each detailed route attempt and unroutes its net before the
+next attempt. The banned instances of this netlist number 284 (231 in
+release 1.1), within the ECO's limit of 300.
+
+Second part
+===========
+
+At commit 445079f, ``make -k -j3 signoff`` was started in the same
+build folder at 12:57. Because ``eco_route.tcl`` is also the script of
+the frozen slew round, the stamps redid ``5_2_slew`` and the stages
+after it; ``5_2_slew`` ended at 14:52. Its databases, the ECO, the
+views and both sign-off runs had not finished when this record was
+written, so this run gives no sign-off result, and the frozen database
+of the first part was not compared with the second.

@@ -24,6 +24,13 @@ committed file, so the committed pictures are those of release 1.1.
 
 ## Releases
 
+Both releases below were built from RTL that still held two faults,
+mended at commit 3c1f4f3: records that a reset flushed from the event
+FIFO did not pass their load and freeze flags to the next record, and a
+sample whose history write a freeze cancelled, or a kept sample, could
+start a freeze after a `HIST_CTRL`. The layout of the mended RTL is not
+signed off yet (section Status), so there is no release of it.
+
 Release 1.0 is commit 9494db6. Its figures come from release run r16,
 which started as one `make -k signoff` from a clean checkout with an
 empty build folder at commit d0faa25, and gave SIGNOFF PASS on both
@@ -117,9 +124,39 @@ from release run r16 unless the cell names its rebuild r17.
 
 ## Status
 
-The RTL is frozen at commit 3671201 (implementation plan, section RTL
-freeze), and the outline is a goal on `die_area_um2` in the locked
-limits. The frozen database is built by `make` from the committed stage
+The RTL was frozen at commit 3671201 and changed once after, at commit
+3c1f4f3, for the two faults named in section Releases (implementation
+plan, section RTL freeze). The outline is a goal on `die_area_um2` in
+the locked limits. The figures of section Targets and results are those
+of release 1.1, whose RTL predates the mend.
+
+Open for the mended RTL:
+
+- layout and sign-off. Run r26 built the frozen database of commit
+  3c1f4f3 to GDS from an empty folder; its kit update ECO stopped on a
+  pin without an access point (DRT-1231), which the ECO script could
+  not handle (run record r26). Commit 445079f mends the script. The
+  rebuild from the slew round on, the ECO, both sign-off runs and the
+  project checks on the new databases have not been completed, so the
+  mended RTL is not signed off and no figure of this README comes from
+  it;
+- the hold round at global route of r26 inserted 1,383 buffers, where
+  r20 inserted 996 on the RTL of release 1.1; the cause was not found;
+- the netlist of the mended RTL holds 284 banned instances (231 in
+  release 1.1), against the ECO's limit of 300 removed cells;
+- the reference model leaves the drop count of a record after a core
+  reset of more than one core edge with records in the FIFO unchecked;
+  the bench's own checks in runs `core_reset` and `reg_reset` check it
+  for the cases that they build.
+
+Closed for the mended RTL: bench checks of both faults in runs
+`reg_reset`, `core_reset` and `history`, which fail on the RTL before
+commit 3c1f4f3 and pass after it, with the reference model brought into
+line; a check of `HIST_CTRL` while the history is freezing, which kills
+a mutant that the mend left surviving (sign-off mutants 28 of 30 and 20
+of 20, coverage 100% of lines and 99.5% of branches, in a run at
+commit ff68bbc); the interface specification and integration notes
+corrected to the design as it stands. The frozen database is built by `make` from the committed stage
 scripts, and the kit update comes in by `make eco` on a copy of it,
 without a change to RTL, tests or stage scripts.
 
