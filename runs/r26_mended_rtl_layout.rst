@@ -58,7 +58,10 @@ Second part
 At commit 445079f, ``make -k -j3 signoff`` was started in the same
 build folder at 12:57. Because ``eco_route.tcl`` is also the script of
 the frozen slew round, the stamps redid ``5_2_slew`` and the stages
-after it; ``5_2_slew`` ended at 14:52. Its databases, the ECO, the
-views and both sign-off runs had not finished when this record was
-written, so this run gives no sign-off result, and the frozen database
-of the first part was not compared with the second.
+after it; ``5_2_slew`` ended at 14:52 and the frozen GDS was written at
+14:56. The synthesized netlist, final frozen database and final netlist
+came out byte-identical to those of the first part (SHA-256 compared),
+so the mended script changes nothing where the router does not stop.
+The ECO setup round and the sign-off run of the frozen database started
+at about 15:00 and had not finished when this record was written, so
+this run gives no sign-off result.
