@@ -63,5 +63,32 @@ after it; ``5_2_slew`` ended at 14:52 and the frozen GDS was written at
 came out byte-identical to those of the first part (SHA-256 compared),
 so the mended script changes nothing where the router does not stop.
 The ECO setup round and the sign-off run of the frozen database started
-at about 15:00 and had not finished when this record was written, so
-this run gives no sign-off result.
+at about 15:00 and had not finished when this record was written. What
+they had shown by 15:17:
+
+- The ECO setup round met DRT-1231 on the same pin, unrouted its net
+  and routed again (``Detailed route again with 1 more nets
+  unrouted.``); its end was not seen.
+- The final target check of the frozen database failed on the outline,
+  and passed every other item (56,869 placed cells against at most
+  59,000, 31 shift hold buffers against at most 600, SLVT share 0.8%)::
+
+      FAIL  die outline        249.264 x 157.680 um, 39303.9 um2 (frozen 248.940 x 157.680 um)
+
+  The floorplan script still sizes the core from the synthesized
+  netlist's cell area, so the 142 added cells widened the die by one
+  site column pair. The same die area exceeds sign-off's goal of at most
+  39,253 um2, so sign-off of this database cannot pass. The outline has
+  to be set to the frozen 248.940 x 157.680 um and the layout built
+  again.
+- Sign-off's electrical check failed at SS in both modes, on 11 scan
+  enable pins of ``g_engine[2]`` configuration flip-flops::
+
+      fail slew/func/SS: 11 pins over; worst g_engine[2].u_engine.u_config.cfg[246]$_DFF_P_/SE 0.3222 ns (at most 0.32)
+
+  Its cause was not read.
+- Lock, placement, size, structure, grid, design, LVS, equivalence,
+  crossings, parasitics, corners and slack (42 of 42 items) passed.
+
+This run gives no sign-off verdict, and the mended RTL is not signed
+off.

@@ -140,6 +140,15 @@ Open for the mended RTL:
   project checks on the new databases have not been completed, so the
   mended RTL is not signed off and no figure of this README comes from
   it;
+- the frozen database of r26 fails the outline: the floorplan script
+  sizes the core from the synthesized cells, and the mended RTL's 142
+  more cells gave a die of 249.264 x 157.680 um (39,304 um2) against the
+  frozen 248.940 x 157.680 um and sign-off's goal of at most 39,253
+  um2. The outline has to be fixed in the floorplan script and the
+  layout built again;
+- sign-off's electrical check of that database failed at SS on 11 scan
+  enable pins of `g_engine[2]` configuration flip-flops (0.3222 ns
+  against 0.32 ns); the cause was not read;
 - the hold round at global route of r26 inserted 1,383 buffers, where
   r20 inserted 996 on the RTL of release 1.1; the cause was not found;
 - the netlist of the mended RTL holds 284 banned instances (231 in
