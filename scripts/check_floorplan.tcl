@@ -14,6 +14,8 @@ source [file join [file dirname [info script]] .. flow scripts setup.tcl]
 set target_utilization 52.0
 set utilization_margin 1.0
 set target_aspect      1.6
+set target_core        {244.620 153.360}
+set settings_core      [list $core_width $core_height]
 set aspect_margin      0.02
 set target_top_layer   M7
 set target_chains      8
@@ -94,8 +96,9 @@ result utilization [expr {abs($utilization - $target_utilization) <= $utilizatio
 result aspect [expr {abs($aspect - $target_aspect) <= $aspect_margin}] \
   [format "%.3f (target %.2f +- %.2f)" $aspect $target_aspect $aspect_margin]
 result settings_outline \
-  [expr {$core_utilization == $target_utilization / 100 && $core_aspect == $target_aspect}] \
-  "core_utilization $core_utilization, core_aspect $core_aspect"
+  [expr {[lindex $settings_core 0] == [lindex $target_core 0]
+         && [lindex $settings_core 1] == [lindex $target_core 1]}] \
+  "settings core [join $settings_core { x }] um, frozen [join $target_core { x }] um"
 
 result channel_keepouts [expr {$channels == 12 && ![llength $missing]}] \
   "$channels pin-edge channels[expr {[llength $missing] ? ", missing beside [join $missing {, }]" : ""}]"

@@ -36,6 +36,10 @@ source [file join $root scripts views.tcl]
 set eco_slew_margin 10
 set eco_slew_buffer BUFx4_ASAP7_75t_R
 
+# Loads of one slew buffer. In r26 one BUFx4 took 56 scan enable pins
+# and drove them at 322 ps at SS, so larger groups are split.
+set eco_slew_fanout 24
+
 set corner [dict get {setup SS hold FF slew SS} $round]
 read_db $source
 set block [ord::get_db_block]
@@ -103,14 +107,15 @@ proc centre {inst} {
 }
 
 # Each signal net with a load pin over the slew limit, less the margin,
-# gets one buffer for its far loads: those farther from the driver than
-# half the distance of the farthest. The buffer sits halfway between the
-# driver and the centre of those loads. repair_design finds such nets,
+# gets buffers for its far loads: those farther from the driver than
+# half the distance of the farthest, in groups of at most
+# eco_slew_fanout along their longer extent. Each buffer sits halfway
+# between the driver and the centre of its group. repair_design finds such nets,
 # but its own wire estimate put the long shift hop of r21 under the
 # limit, so it left it unbuffered. A clock net or a net driven by a port
 # is only reported.
 proc repair_slew {report} {
-  global eco_slew_margin eco_slew_buffer block
+  global eco_slew_margin eco_slew_buffer eco_slew_fanout block
   set limit [expr {[rsz::default_max_slew] * 1e12 * (1 - $eco_slew_margin / 100.0)}]
   set nets {}
   set pins {}
@@ -155,27 +160,46 @@ proc repair_slew {report} {
       set farthest [expr {max($farthest, abs($x - $dx) + abs($y - $dy))}]
     }
     set far {}
-    set sx 0.0
-    set sy 0.0
+    set xs {}
+    set ys {}
     foreach load $loads {
       lassign $load pin x y
       if {abs($x - $dx) + abs($y - $dy) > $farthest / 2.0} {
-        lappend far $pin
+        lappend far [list $pin $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+
+    # Groups follow the longer side of the far loads' extent
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set far [lsort -real -index $axis $far]
+    set groups [expr {([llength $far] + $eco_slew_fanout - 1) / $eco_slew_fanout}]
+    set size [expr {([llength $far] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $far]} {incr first $size} {
+      set group [lrange $far $first [expr {$first + $size - 1}]]
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        lassign $load pin x y
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
       }
+      set group_pins [lmap load $group {lindex $load 0}]
+      set bx [expr {($dx + $sx / [llength $group]) / 2.0 / $dbu}]
+      set by [expr {($dy + $sy / [llength $group]) / 2.0 / $dbu}]
+      # insert_buffer takes the net only with several loads, and appends a
+      # number to the names
+      set target [expr {[llength $group_pins] > 1 ? [list -net $net] : {}}]
+      insert_buffer -buffer_cell $eco_slew_buffer {*}$target -load_pins $group_pins \
+        -location [list $bx $by] -buffer_name slew_buffer -net_name slew_net
+      incr count
+      set buffer [[[[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] getFirstOutput] getInst]
+      puts $handle [format "  %s at (%.2f, %.2f) um for %s, farthest load %.1f um from the driver" \
+        [$buffer getName] $bx $by [join [lmap pin $group_pins {get_full_name $pin}] {, }] \
+        [expr {$farthest / $dbu}]]
     }
-    set bx [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
-    set by [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
-    # insert_buffer takes the net only with several loads, and appends a
-    # number to the names
-    set target [expr {[llength $far] > 1 ? [list -net $net] : {}}]
-    insert_buffer -buffer_cell $eco_slew_buffer {*}$target -load_pins $far \
-      -location [list $bx $by] -buffer_name slew_buffer -net_name slew_net
-    incr count
-    set buffer [[[[sta::sta_to_db_pin [lindex $far 0]] getNet] getFirstOutput] getInst]
-    puts $handle [format "  %s at (%.2f, %.2f) um for %s, farthest load %.1f um from the driver" \
-      [$buffer getName] $bx $by [join [lmap pin $far {get_full_name $pin}] {, }] [expr {$farthest / $dbu}]]
   }
   puts $handle "Buffers inserted: $count"
   close $handle

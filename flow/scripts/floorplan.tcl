@@ -51,10 +51,13 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 
-# Height in whole row pairs and width in whole sites
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {2 * $row_height * round(sqrt($core_area / $core_aspect) / (2 * $row_height))}]
-set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# Both supply rails end inside the core only on whole row pairs
+set row_pairs [expr {$core_height / (2 * $row_height)}]
+set sites     [expr {$core_width / $site_width}]
+if {abs($row_pairs - round($row_pairs)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  utl::error FLW 121 "Core $core_width x $core_height um is not whole row pairs and sites."
+}
+
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -6,9 +6,9 @@
 # Cell libraries, as in synthesis. The first gives ties and taps.
 set vt_names           {LVT RVT}
 
-# Outline
-set core_utilization   0.52
-set core_aspect        1.6
+# Outline, fixed at RTL freeze, um
+set core_width         244.620
+set core_height        153.360
 set core_margin        2.16
 
 # Macro keep-outs and channels, um
