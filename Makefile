@@ -139,6 +139,7 @@ INPUTS_5_2_slew     = $(BACKEND_COMMON) flow/scripts/eco_route.tcl scripts/views
 INPUTS_5_2_slew_extract = $(INPUTS_5_2_extract)
 INPUTS_5_3_vt_setup = $(BACKEND_COMMON) flow/scripts/vt_swap.tcl scripts/views.tcl
 INPUTS_5_3_vt_hold  = $(INPUTS_5_3_vt_setup)
+INPUTS_5_4_hold     = $(INPUTS_5_2_slew)
 INPUTS_6_final    = $(BACKEND_COMMON) flow/scripts/finish.tcl
 SETTINGS_4_1_tree  = $(VERSION_openroad)
 SETTINGS_4_2_scan  = $(VERSION_openroad)
@@ -153,6 +154,7 @@ SETTINGS_5_2_slew     = $(VERSION_openroad)
 SETTINGS_5_2_slew_extract = $(VERSION_openroad)
 SETTINGS_5_3_vt_setup = $(VERSION_openroad)
 SETTINGS_5_3_vt_hold  = $(VERSION_openroad)
+SETTINGS_5_4_hold     = $(VERSION_openroad)
 SETTINGS_6_final   = $(VERSION_openroad)
 
 FINAL := $(FLOW)/6_final.odb
@@ -219,7 +221,14 @@ $(FLOW)/5_3_vt_hold.odb: $(STAMPS)/5_3_vt_hold.hash $(FLOW)/5_3_vt_setup.odb $(S
 	TAE_SWAP=hold TAE_SWAP_FROM=$(FLOW)/5_3_vt_setup.odb TAE_SWAP_TO=$@ TAE_SWAP_SPEF=$(SLEW_SPEF) \
 	  $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(LOGS)/5_3_vt_hold.log
 
-$(FINAL): $(STAMPS)/6_final.hash $(FLOW)/5_3_vt_hold.odb | $(LOGS)
+# Hold misses that the swaps and the repair at global route left, mended
+# on the routed database at FF. The swaps change no wire, so the wires
+# extracted after the slew round serve.
+$(FLOW)/5_4_hold.odb: $(STAMPS)/5_4_hold.hash $(FLOW)/5_3_vt_hold.odb $(SLEW_SPEF) | $(LOGS)
+	TAE_ECO=hold TAE_ECO_FROM=$(FLOW)/5_3_vt_hold.odb TAE_ECO_TO=$@ TAE_ECO_SPEF=$(SLEW_SPEF) \
+	  $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(LOGS)/5_4_hold.log
+
+$(FINAL): $(STAMPS)/6_final.hash $(FLOW)/5_4_hold.odb | $(LOGS)
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 
 $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef: $(FINAL) ;

@@ -287,16 +287,15 @@ cycles, and a history read waits at most one cycle for its bank.
 Floorplan
 =========
 
-The core is sized from the scan netlist. Every DFFHQNx1 of the
-synthesized netlist is counted at the area of the SDFHx1 that replaces
-it, and every macro at the area of its LEF outline. Cells and macros
-then fill 52% of the core, whose width is 1.6 times its height. The
-height is rounded to whole pairs of rows (0.54 um), so that both supply
-rails end inside the core, and the width to whole sites (0.054 um). A
-margin of 2.16 um on every side holds the pins.
-
-The outline of the synthesis of the frozen RTL (section RTL freeze) is
-given below. It matches the architecture estimate of 244 x 153 um.
+The core was sized from the scan netlist of the frozen RTL (section RTL
+freeze). Every DFFHQNx1 of the synthesized netlist was counted at the
+area of the SDFHx1 that replaces it, and every macro at the area of its
+LEF outline. Cells and macros then fill 52% of the core, whose width is
+1.6 times its height. The height is rounded to whole pairs of rows
+(0.54 um), so that both supply rails end inside the core, and the width
+to whole sites (0.054 um). A margin of 2.16 um on every side holds the
+pins. The result, given below, matches the architecture estimate of
+244 x 153 um.
 
 =============================================== ======================
 Quantity                                        Value
@@ -311,9 +310,9 @@ Starting utilization                            52.0%
 Aspect ratio                                    1.595
 =============================================== ======================
 
-Until RTL freeze the outline was taken afresh from each synthesis. From
-the freeze on it is fixed, and the project's final target check holds
-the die to it.
+The flow settings hold this core, and the floorplan stops when it is not
+whole row pairs and sites. The project's floorplan check holds the
+settings to it, and the final target check holds the die to it.
 
 Macro placement
 ---------------
@@ -845,9 +844,13 @@ repair at global route had left it unbuffered.
 The detailed-routed database therefore gets a slew round first (stage
 ``5_2_slew``, the slew round of ``flow/scripts/eco_route.tcl``). It
 reads the database's extracted wires at SS, and gives each signal net
-with a load pin over 90% of the limit one BUFx4 in RVT for its far
+with a load pin over 90% of the limit BUFx4 cells in RVT for its far
 loads, those farther from the driver than half the distance of the
-farthest, halfway between the driver and their centre. The round then
+farthest. The far loads are split along their longer extent into groups
+of at most 24, and each group's buffer stands halfway between the driver
+and the group's centre. In run r26, one buffer for all 56 far scan
+enable pins of ``g_engine[2]`` drove them at 322.2 ps at SS, so a
+buffer's group is bounded. The round then
 legalizes and routes as every ECO round does (below), and the threshold
 swaps read the wires extracted from its result. Its report
 (``reports/5_2_slew_slew.txt``) lists each net, its pins and the buffer.

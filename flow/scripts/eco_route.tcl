@@ -98,6 +98,44 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # ------------------------------------------------------------------
+# Hold endpoints left by repair
+# ------------------------------------------------------------------
+
+# repair_timing -hold can leave a few endpoints short. In r27 two data
+# inputs of a scenario macro kept -2.9 and -1.4 ps after the last hold
+# round at global route, and -3.2 and -2.9 ps at FF on the routed wires,
+# with 745 ps of setup slack. Each endpoint of a cell that still misses
+# hold gets one delay cell in front of its pin.
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+
+proc repair_hold_left {report} {
+  global eco_hold_cell
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  set handle [open $report w]
+  puts $handle "Endpoints that miss hold after repair_timing: [llength $paths]"
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set line [format "%s %.1f ps" [get_full_name $pin] [get_property $path slack]]
+    if {[$pin is_top_level_port]} {
+      puts $handle "$line: a port, left"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_cell -net_name hold_net
+    incr count
+    puts $handle "$line: $eco_hold_cell in front of it"
+  }
+  puts $handle "Delay cells inserted: $count"
+  close $handle
+  utl::report "Hold endpoints left by repair: $count delay cells."
+}
+
+# ------------------------------------------------------------------
 # Slew round
 # ------------------------------------------------------------------
 
@@ -223,6 +261,7 @@ if {$round eq "setup"} {
   repair_slew [file join $reports ${stage}_slew.txt]
 } else {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_share
+  repair_hold_left [file join $reports ${stage}_hold.txt]
 }
 
 # ------------------------------------------------------------------

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] settings_backend.tcl]
 # TAE_FINISH_FROM and TAE_FINISH_TO, when set, name another database
 # and the stem of its outputs, and TAE_FINISH_KIT a folder with the
 # layer RC and extraction rules of the kit update
-set source [file join $flow_dir 5_3_vt_hold.odb]
+set source [file join $flow_dir 5_4_hold.odb]
 set stem   [file join $flow_dir 6_final]
 set kit    $platform
 foreach {name variable} {TAE_FINISH_FROM source TAE_FINISH_TO stem TAE_FINISH_KIT kit} {
