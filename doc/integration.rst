@@ -41,7 +41,7 @@ with at most 80 ps of skew, so that it balances with the probe mux and the
 cross-trigger neighbours. The port budgets below count from the mean clock
 arrival at the block's registers.
 
-The tree of release run r16 reaches its sinks at the times below,
+The tree of release run r28 reaches its sinks at the times below,
 measured from the ``clk`` pin by the project's clock tree report over
 every register and macro clock pin, on the extracted final database
 (frozen) and on the ECO database with the kit update's extraction rules
@@ -52,20 +52,21 @@ of the mean by design and are left out of the skew.
 =========== ========= ====== ============== ============== ========== ==============
 Clock       Database  Corner Earliest (ps)  Latest (ps)    Skew (ps)  Early group
 =========== ========= ====== ============== ============== ========== ==============
-``clk``     frozen    SS     251.8          315.6          63.8       211.4 ps
-``clk_reg`` frozen    SS     258.5          311.3          52.9
-``clk``     frozen    TT     184.3          235.0          50.7       154.6 ps
-``clk``     frozen    FF     146.7          191.1          44.3       123.6 ps
-``clk``     ECO       SS     257.1          324.1          67.0
-``clk_reg`` ECO       SS     263.8          318.0          54.2
-``clk``     ECO       TT     188.1          240.8          52.7
-``clk``     ECO       FF     149.6          195.7          46.1
+``clk``     frozen    SS     262.1          320.8          58.7       211.0 ps
+``clk_reg`` frozen    SS     264.8          296.7          31.9
+``clk``     frozen    TT     191.5          237.5          46.0       153.9 ps
+``clk``     frozen    FF     152.7          192.1          39.4       122.6 ps
+``clk``     ECO       SS     268.2          329.7          61.5
+``clk_reg`` ECO       SS     270.4          302.9          32.5
+``clk``     ECO       TT     195.8          243.9          48.1
+``clk``     ECO       FF     156.1          197.1          41.0
 =========== ========= ====== ============== ============== ========== ==============
 
 A neighbour that balances its own tree against the block takes the
 latest arrival at the corner it times. The earliest ``clk`` sinks at SS
-are macro clock pins, and the earliest ``clk_reg`` sinks are the event
-FIFO read clock pins.
+are macro clock pins. The earliest ``clk_reg`` sinks are registers of
+the AXI register slave, and the latest are the event FIFO read clock
+pins.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is
 synchronized inside the block. They can be asserted and released in any

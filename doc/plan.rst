@@ -881,10 +881,14 @@ kept 4.4 ps, and in run r14 the worst hold path kept 5.9 ps. Raised
 wire capacitance slows both the data and the capture clock of these
 paths, and moved them by +0.2 ps (r11) and -0.9 ps (r14). An ECO buffer
 changes hold only on the nets that it joins or on a clock net that it
-loads, and the ECO never touches a clock net. The frozen database
-therefore keeps at least 3 ps of hold at FF beyond the 8 ps
-uncertainty, and every ECO ends with a hold round at FF that repairs
-each path under 5 ps.
+loads, and the ECO never touches a clock net. The frozen flow
+therefore ends with a hold round at FF on the routed database (stage
+``5_4_hold``), as every ECO does, which repairs each path under 5 ps.
+Where ``repair_timing`` leaves an endpoint that still misses hold, the
+round puts one HB1xp67 delay cell in front of its pin. The last hold
+round at global route of run r27 left two data inputs of
+``u_scenario.g_store[3]`` at -1.4 and -2.9 ps, no later stage repaired
+them, and sign-off read -3.2 ps at FF there (run record r27).
 
 Violations left on the detailed-routed database are mended by an ECO
 round (``flow/scripts/eco_route.tcl``), which the kit update uses as
@@ -989,16 +993,18 @@ either reset discards reach ``lost_load`` and ``lost_freeze`` of the next
 record. The history clears the written-while-recording flag of every
 sample in S2 to S4 when a freeze starts, so that neither a kept sample
 nor one whose write the freeze cancels can start a freeze. The outline
-and floorplan stay as they were. The layout of the changed RTL is not
-signed off yet (run record r26).
+and floorplan stay as they were, and the flow settings hold the outline
+(section Floorplan). Release 1.2 signs off the layout of the changed RTL
+(run records r26 to r28).
 
 Size
 ====
 
-The frozen final database of release run r25 holds 56,322 placed
-standard cells with 7,553 um2 of cell area and 7,320 registers at six engines, against
-the requirement of about 50,000 placed cells and the target of release
-1.1 of at most 59,000. Release 1.0 held 62,094 (run r16). Macros, taps,
+The frozen final database of release run r28 holds 56,684 placed
+standard cells with 7,613 um2 of cell area and 7,340 registers at six
+engines, against the requirement of about 50,000 placed cells and the
+target of at most 59,000. Release 1.1 held 56,322 (run r25) and release
+1.0 62,094 (run r16). Macros, taps,
 fill and decap are not counted in these figures.
 
 The size is measured by the project's size report
@@ -1027,43 +1033,46 @@ The report also fails when the database holds more than 59,000
 standard cells or more than 600 hold buffers on shift paths, the
 targets of release 1.1.
 
-The rows of release 1.0 and release 1.1 are given below. Release 1.0 is
+The rows of releases 1.0, 1.1 and 1.2 are given below. Release 1.0 is
 its rebuild r17 at the first hold round after the global route, where
 every hold buffer of 1.0 is in place and no fill yet. Release 1.1 is the
 final database of release run r25 (the same database as release runs
-r23 and r24). Registers are flip-flops, and the 43 clock
-gates are not counted among them.
+r23 and r24), and release 1.2 that of release run r28. Registers are
+flip-flops, and the 43 clock gates are not counted among them.
 
-=========================== ========= ========== ========= ==========
-Row                         1.0 cells 1.0 area   1.1 cells 1.1 area
-=========================== ========= ========== ========= ==========
-Engines                     23,958    2,502.8    23,958    2,503.2
-Predicates                  14,409    1,534.4    14,409    1,534.4
-Configuration registers     4,866     1,773.7    4,866     1,773.7
-Capture                     723       176.1      723       176.1
-Trigger                     158       27.7       158       27.7
-History                     2,052     263.1      2,052     263.1
-Scenario                    237       35.2       237       35.2
-Event FIFO                  599       85.9       599       85.9
-AXI register slave          2,309     317.9      2,309     318.0
-Clock and reset             22        4.0        22        4.0
-Shared by several units     10        1.1        10        1.1
-Clock gates                 43        11.9       43        11.9
-Clock tree buffers          660       210.1      660       210.1
-Clock tree dummy loads      436       87.1       436       87.1
-Placement buffers           3,608     308.8      3,606     308.7
-Port buffers                445       33.0       445       33.1
-Repair buffers and clones   47        5.0        296       36.1
-Scan enable buffers         322       34.4       323       34.5
-Hold buffers, macro inputs  310       22.6       40        4.1
-Hold buffers, shift paths   3,881     282.9      24        2.4
-Hold buffers, input ports   869       63.4       319       32.6
-Hold buffers, other paths   1,912     139.4      615       62.8
-Tie cells                   172       7.5        172       7.5
-Standard cells              62,048    7,927.7    56,322    7,553.1
-=========================== ========= ========== ========= ==========
+=========================== ========= ========== ========= ========== ========= ==========
+Row                         1.0 cells 1.0 area   1.1 cells 1.1 area   1.2 cells 1.2 area
+=========================== ========= ========== ========= ========== ========= ==========
+Engines                     23,958    2,502.8    23,958    2,503.2    23,891    2,504.8
+Predicates                  14,409    1,534.4    14,409    1,534.4    14,452    1,536.2
+Configuration registers     4,866     1,773.7    4,866     1,773.7    4,866     1,773.7
+Capture                     723       176.1      723       176.1      723       176.1
+Trigger                     158       27.7       158       27.7       158       27.7
+History                     2,052     263.1      2,052     263.1      2,034     262.6
+Scenario                    237       35.2       237       35.2       235       35.1
+Event FIFO                  599       85.9       599       85.9       745       108.3
+AXI register slave          2,309     317.9      2,309     318.0      2,321     318.3
+Clock and reset             22        4.0        22        4.0        23        4.0
+Shared by several units     10        1.1        10        1.1        11        1.2
+Clock gates                 43        11.9       43        11.9       43        11.9
+Clock tree buffers          660       210.1      660       210.1      669       213.0
+Clock tree dummy loads      436       87.1       436       87.1       455       90.1
+Placement buffers           3,608     308.8      3,606     308.7      3,563     307.0
+Port buffers                445       33.0       445       33.1       445       33.0
+Repair buffers and clones   47        5.0        296       36.1       362       46.2
+Scan enable buffers         322       34.4       323       34.5       311       33.5
+Hold buffers, macro inputs  310       22.6       40        4.1        132       13.5
+Hold buffers, shift paths   3,881     282.9      24        2.4        28        2.9
+Hold buffers, input ports   869       63.4       319       32.6       311       31.7
+Hold buffers, other paths   1,912     139.4      615       62.8       734       74.8
+Tie cells                   172       7.5        172       7.5        172       7.5
+Standard cells              62,048    7,927.7    56,322    7,553.1    56,684    7,612.8
+=========================== ========= ========== ========= ========== ========= ==========
 
-The units take 49,386 cells in both releases. The flow adds 6,936 in
+The units take 49,386 cells in releases 1.0 and 1.1, and 49,459 in
+release 1.2, whose event FIFO holds the pointers and flags of the
+newest load and freeze records. In release 1.2 the flow adds 7,225,
+among them 1,205 hold buffers and 362 repair buffers and clones. The flow adds 6,936 in
 release 1.1, against 12,662 in 1.0: 998 hold buffers in place of 6,972,
 4,670 placement, port, repair and scan enable buffers, 1,096 clock tree
 cells and 172 tie cells. The shift paths take 24 hold buffers in place
@@ -1302,7 +1311,8 @@ Banned cells                            32 41 41 32
 ======================================= == == == ====
 
 The synthesized netlist of the frozen RTL holds 231 banned instances
-(AOI211x1 and AOI221x1, in RVT and LVT). The flow's list of cells not to
+(AOI211x1 and AOI221x1, in RVT and LVT), and that of the RTL changed at
+commit 3c1f4f3 holds 284. The flow's list of cells not to
 use already excludes every xp drive.
 
 Wire capacitance
@@ -1605,8 +1615,9 @@ wires of M8 and M9, which hold the power grid. The netlist and its
 logic change where banned gates are decomposed and repair adds buffers,
 and the placement and base layers where new cells are legalized and the
 fill is placed again. The ECO's own goals follow from the counts of the
-frozen database: at most 300 cells removed (231 banned instances with
-30% to spare), 900 added (two for each banned instance and up to 438
+frozen database: at most 300 cells removed (231 banned instances of
+the frozen RTL with 30% to spare, and 16 to spare for the 284 of the
+RTL changed at commit 3c1f4f3), 900 added (two for each banned instance and up to 438
 repair buffers), 600 start cells moved and 2,500 nets rerouted, about
 4% of the nets. The banned instance check, the clock tree report with
 the derived rules, the scan shift simulation and the final target check
@@ -1662,3 +1673,31 @@ Hold WNS at FF                  +4.9 ps      +5.4 ps
 Placed cells                    56,322       56,554
 SLVT cells                      358          544
 =============================== ============ ============
+
+The ECO of release run r28 of release 1.2 ran on the frozen database of
+the changed RTL. The banned instance check found 284 instances, and the
+edits decomposed each into two allowed cells. The setup round added 572
+cells, removed the 284, resized six and rerouted 1,500 nets, and the
+hold round added one cell and rerouted two nets. Both detailed routes
+ended with no violation, and no start cell moved. The threshold swaps
+moved 497 cells to SLVT, 1.4% of the cells. The figures below are
+sign-off's and the project's clock tree report at SS, as above.
+
+=============================== ============ ============
+Quantity                        Frozen       ECO
+=============================== ============ ============
+Banned instances                284          0
+Setup WNS at SS                 +39.6 ps     +37.5 ps
+Setup WNS at SS, +10% wire cap. +13.5 ps
+Hold WNS at FF                  +5.7 ps      +5.1 ps
+``clk`` insertion at SS         320.8 ps     329.7 ps
+``clk`` skew at SS              58.7 ps      61.5 ps
+``clk_reg`` insertion at SS     296.7 ps     302.9 ps
+``clk_reg`` skew at SS          31.9 ps      32.5 ps
+Placed cells                    56,684       56,973
+=============================== ============ ============
+
+The frozen database of release 1.2 loses 26.1 ps of setup at SS with
+10% more wire capacitance, against 15.0 ps in release 1.1. The paths
+behind the larger loss were not read. The ECO repairs them at the raised
+capacitance.

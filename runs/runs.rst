@@ -40,13 +40,16 @@ r24 6cd9ae0 6       ECO        +38.1    0        +5.4       none     0        7,
 r25 14616fe 6       GDS        +38.1    0        +4.9       none     0        7,553           319.0          68.2      0.73%
 r25 14616fe 6       ECO        +38.1    0        +5.4       none     0        7,552           327.9          71.8      0.73%
 r26 3c1f4f3 6       ECO stop   see r26                      none     router 0
+r27 ff83047 6       GDS        +39.6    0        -3.2       none     0        7,612           320.8          58.7      0.73%
+r28 80fef86 6       GDS        +39.6    0        +5.7       none     0        7,613           320.8          58.7      0.73%
+r28 80fef86 6       ECO        +37.5    0        +5.1       none     0        7,612           329.7          61.5      0.73%
 === ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
 
 Slack is at SS for setup and at FF for hold. Insertion and skew are those
 of ``clk`` at SS, from the project's clock tree report: with placement
 parasitics in r04, extracted ones from r06 on. Runs r06 to r11 take the
 frozen RTL of commit 3671201; the commit named is that of the stage
-scripts. Run r26 takes the mended RTL of commit 3c1f4f3. From r11 on the skew leaves out the two registers that the
+scripts. Runs r26 and later take the mended RTL of commit 3c1f4f3. From r11 on the skew leaves out the two registers that the
 tree clocks early by design. The figures of r12 and r14 are the
 project's single-corner timing on the extracted final database, and the
 ECO rows are timed with the kit update's extraction rules. The setup and hold figures of r10 are the

@@ -11,70 +11,63 @@ write event records that software reads over a 32-bit AXI4-Lite slave at
 half the core clock. The block is implemented flat as the level `tae` on
 ASAP7 at 900 MHz with fourteen SRAM macros.
 
-![The final frozen database of release run r25, standard cells by unit and the macros](doc/tae_final.png)
+![The final frozen database of release run r28, standard cells by unit and the macros](doc/tae_final.png)
 
-The picture shows the final frozen database of release 1.1, drawn by
+The picture shows the final frozen database of release 1.2, drawn by
 `scripts/layout_picture.sh`. `doc/tae_placed.png` shows its placed
 database, and `doc/tae_drop_vdd.png` and `doc/tae_drop_vss.png` its
 static drop, drawn by `scripts/drop_map.py` from the sign-off output of
 the frozen database. `doc/tae_eco.png` shows the kit update ECO
-database. Drawn again from the databases and sign-off output of release
-run r25, every one of the five pictures came out byte-identical to the
-committed file, so the committed pictures are those of release 1.1.
+database. All five were drawn from the databases and sign-off output of
+release run r28.
 
 ## Releases
 
-Both releases below were built from RTL that still held two faults,
-mended at commit 3c1f4f3: records that a reset flushed from the event
-FIFO did not pass their load and freeze flags to the next record, and a
-sample whose history write a freeze cancelled, or a kept sample, could
-start a freeze after a `HIST_CTRL`. The layout of the mended RTL is not
-signed off yet (section Status), so there is no release of it.
+Release 1.2 is commit 80fef86. It holds the RTL changed after the
+freeze at commit 3c1f4f3 for two faults: records that a reset flushed
+from the event FIFO did not pass their load and freeze flags to the
+next record, and a sample whose history write a freeze cancelled, or a
+kept sample, could start a freeze after a `HIST_CTRL`. Its flow keeps
+the core outline of the RTL freeze in the floorplan settings, bounds the
+loads of each slew round buffer to 24, and ends with a hold round at FF
+on the routed database (implementation plan, sections Floorplan, Slew
+round and Timing closure). Constraints, uncertainty, derates and port
+budgets are those of 1.1.
+
+Its figures come from release run r28: `make -k -j3 signoff` at commit
+80fef86 with an empty home folder, at the pinned thread counts, which
+ended after 100 minutes with exit status 0 (run record r28). Its build
+folder was seeded with the synthesis, placement, tree and routing
+stages of run r27, which was built from a clean checkout and an empty
+folder at commit ff83047. Those stages have the same inputs at both
+commits, and the stamps redid every stage from the slew round on; the
+slew round and threshold swaps came out byte-identical to r27's. Both
+levels gave SIGNOFF PASS with `--release`: `tae` with 30 checks passed
+(not applicable: frozen, antenna, rebuilt, levels), `tae_eco` with 31
+(not applicable: antenna, rebuilt, levels). Their record checks passed
+against `runs/signoff.csv` as recorded for release 1.1. Every project
+check passed on both databases, and both view sets were built with
+their port and pin order checks passing.
+
+Releases 1.0 and 1.1 were built from the RTL before commit 3c1f4f3, so
+both hold the two faults.
+
+Release 1.1 is commit 14616fe. It won back area and power in the flow
+alone, with the RTL, constraints, uncertainty, derates and port budgets
+of 1.0: scan chains stitched again by clock leaf after the tree, hold
+repaired only by rounds at FF alone after the global route, with the
+kit's delay cells, and a slew round on the routed database. Its figures
+come from release run r25, one `make -k -j3 signoff` from a clean
+checkout of commit 14616fe with an empty build folder, which ended after
+127 minutes with exit status 0 and SIGNOFF PASS on both levels (run
+record r25). Release runs r24 and r25, each from an empty folder, made
+the same synthesized netlist, final frozen database, frozen Liberty
+views and LEF, ECO database and ECO netlist, byte for byte.
 
 Release 1.0 is commit 9494db6. Its figures come from release run r16,
 which started as one `make -k signoff` from a clean checkout with an
 empty build folder at commit d0faa25, and gave SIGNOFF PASS on both
 levels after the fixes of commits 6b205a3 and ac86383 (run record r16).
-
-Release 1.1 is commit 14616fe. It wins back area and power in the flow
-alone, with the RTL, constraints, uncertainty, derates and port budgets
-of 1.0. The scan chains are stitched again by clock leaf after the
-tree, hold is repaired only by rounds at FF alone after the global
-route, with the kit's delay cells, and a slew round on the routed
-database buffers the long shift hops between leaves (implementation
-plan, sections Scan, Timing closure and Size).
-
-Its figures come from release run r25: one `make -k -j3 signoff` from a
-clean checkout of commit 14616fe with an empty build folder and an
-empty home folder, at the pinned thread counts, which ended after 127
-minutes with exit status 0 (run record r25). Both levels gave SIGNOFF
-PASS with `--release`: `tae` with 30 checks passed (not applicable:
-frozen, antenna, rebuilt, levels), `tae_eco` with 31 (not applicable:
-antenna, rebuilt, levels). Every project check passed on both
-databases, and both view sets were built with their port checks
-passing.
-
-`runs/signoff.csv`, which the record checks of r25 compare against, was
-recorded with `--record` before r25 from the databases of release run
-r24 (commit 6cd9ae0, the same stage scripts), which had ended with exit
-status 0 and SIGNOFF PASS on both levels itself (run record r24).
-
-Two builds: release runs r24 (commit 6cd9ae0) and r25 (commit 14616fe,
-which changes only the recorded figures), each from an empty folder,
-made the same synthesized netlist, final frozen database, frozen Liberty
-views and LEF, ECO database and ECO netlist, byte for byte; their GDS
-files differed only in the dates in their headers. Every figure of
-r25's sign-off reports equals that of the record runs on r24's
-databases but the time that the RTL simulation took, and so do the
-project check figures that were read in both runs (clock tree report of
-the frozen database, scan shift, size report, ECO margin). Release run
-r23 (commit dd63ea0) gave the same frozen figures; its files were not
-compared by checksum. Release 1.0 rebuilt from a clean checkout of
-commit 3ce0b6f and an empty folder gave setup +35.0 ps at SS where r16
-gave +42.6 ps, hold +4.9 ps at FF for +6.3 ps, 62,078 placed standard
-cells for 62,094 and 475 ECO cells added for 470; each figure stayed
-within the 2% of the record check, but release 1.0's own figures came
-from a build folder in which steps were run again after fixes.
 
 ## Targets and results
 
@@ -83,41 +76,41 @@ setup and 8 ps of hold uncertainty. The clock tree figures are the
 project's clock tree report on the same extracted database. The frozen
 database is timed with the kit's extraction rules, the ECO database with
 the kit update's (10% more wire capacitance on M1 to M7). The figures
-of release 1.1, frozen and ECO, are from release run r25 at commit
-14616fe. Each figure of release 1.0 that changed is given beside them,
-from release run r16 unless the cell names its rebuild r17.
+of release 1.2, frozen and ECO, are from release run r28 at commit
+80fef86. Each figure of release 1.1 that changed is given beside them,
+from release run r25.
 
-| Target | Specification | Frozen database, 1.1 | ECO database, 1.1 | Release 1.0 where changed, frozen / ECO |
+| Target | Specification | Frozen database, 1.2 | ECO database, 1.2 | Release 1.1 where changed, frozen / ECO |
 |---|---|---|---|---|
-| Core clock, setup at SS | 900 MHz | WNS +38.1 ps, TNS 0; +87.8 ps at TT, +114.1 ps at FF | WNS +38.1 ps, TNS 0; +87.0 ps at TT, +113.6 ps at FF | +42.6, +88.8, +114.6 / +35.5, +88.2, +114.0 ps |
-| Hold | no violation at any corner | +4.9 ps at FF, +13.1 ps at TT, +20.8 ps at SS | +5.4 ps at FF, +15.5 ps at TT, +24.0 ps at SS | +6.3, +11.6, +24.6 / +6.9, +12.3, +25.4 ps |
+| Core clock, setup at SS | 900 MHz | WNS +39.6 ps, TNS 0; +82.5 ps at TT, +108.4 ps at FF | WNS +37.5 ps, TNS 0; +81.3 ps at TT, +107.5 ps at FF | +38.1, +87.8, +114.1 / +38.1, +87.0, +113.6 ps |
+| Hold | no violation at any corner | +5.7 ps at FF, +17.5 ps at TT, +23.7 ps at SS | +5.1 ps at FF, +15.0 ps at TT, +27.5 ps at SS | +4.9, +13.1, +20.8 / +5.4, +15.5, +24.0 ps |
 | Register clock | 450 MHz, divided in the block | timed with the core clock in both modes | as frozen | |
-| Shift mode | 100 MHz, 4.0 ns port budgets | setup +5.31 ns at SS, hold as in functional mode | setup +5.30 ns at SS | +5.37 / +5.34 ns |
+| Shift mode | 100 MHz, 4.0 ns port budgets | setup +5.26 ns at SS, hold as in functional mode | setup +5.24 ns at SS | +5.31 / +5.30 ns |
 | Throughput | 230 Gb/s, one probe word per cycle | 230.4 Gb/s, bench `workload` | same RTL and netlist function | |
 | Trigger latency, probe pin to cross-trigger pin | at most 6 core cycles | 5 core cycles, bench `workload` | same | |
-| Insertion delay at SS | 350 ps on `clk`, 420 ps on `clk_reg` (targets 320 and 390) | `clk` 319.0 ps, `clk_reg` 305.7 ps | `clk` 327.9 ps, `clk_reg` 312.0 ps | 315.6 and 311.3 / 324.1 and 318.0 ps |
-| Skew at SS | 80 ps (target 75) | `clk` 68.2 ps, `clk_reg` 39.2 ps | `clk` 71.8 ps, `clk_reg` 40.0 ps | 63.8 and 52.9 / 67.0 and 54.2 ps |
-| Early registers' lead on the mean arrival | 70, 53 and 44 ps at SS, TT and FF, within 15 ps | 80.9 and 74.7 ps at SS, 59.4 and 54.5 ps at TT, 47.9 and 43.6 ps at FF | 82.0 and 75.3 ps at SS, 60.1 and 54.8 ps at TT, 48.4 and 43.8 ps at FF | 72.8 and 76.2, 52.9 and 55.6, 42.1 and 44.5 / 73.6 and 77.0, 53.4 and 56.1, 42.3 and 44.8 ps |
-| Port budgets | 500, 580 and 890 ps from the mean clock arrival | met; port registers within 27.4 ps of the mean | met; within 30.0 ps | 17.3 / 18.1 ps |
-| Aspect ratio, starting utilization | 1.6:1, 52% | 1.595, 52.02% | outline kept | |
+| Insertion delay at SS | 350 ps on `clk`, 420 ps on `clk_reg` (targets 320 and 390) | `clk` 320.8 ps, `clk_reg` 296.7 ps | `clk` 329.7 ps, `clk_reg` 302.9 ps | 319.0 and 305.7 / 327.9 and 312.0 ps |
+| Skew at SS | 80 ps (target 75) | `clk` 58.7 ps, `clk_reg` 31.9 ps | `clk` 61.5 ps, `clk_reg` 32.5 ps | 68.2 and 39.2 / 71.8 and 40.0 ps |
+| Early registers' lead on the mean arrival | 70, 53 and 44 ps at SS, TT and FF, within 15 ps | 83.8 and 77.9 ps at SS, 61.4 and 56.0 ps at TT, 49.7 and 44.3 ps at FF | 84.7 and 78.3 ps at SS, 61.9 and 56.1 ps at TT, 49.9 and 44.2 ps at FF | 80.9 and 74.7, 59.4 and 54.5, 47.9 and 43.6 / 82.0 and 75.3, 60.1 and 54.8, 48.4 and 43.8 ps |
+| Port budgets | 500, 580 and 890 ps from the mean clock arrival | met; port registers within 24.9 ps of the mean | met; within 27.4 ps | 27.4 / 30.0 ps |
+| Aspect ratio, starting utilization | 1.6:1, 52% | 1.595, 52.10% | outline kept | 1.595, 52.02% |
 | Outline at RTL freeze | 39,253 um2 (locked goal) | 248.940 x 157.680 um, 39,253 um2 | kept | |
 | Pin sides and south-edge order | probe south, AXI and cross-trigger north | all floorplan checks pass | pin shapes and order kept, hand-off order check passes | |
 | Signal layers | M1 to M7, supplies on M8 and M9 | signals M2 to M7, 0 router violations | 0 router violations, M8 and M9 kept | |
-| DRC | no class of error beyond a stock block's | no marker of a judged rule; 74,568 markers in 15 classes that stock blocks break too (run record r16 lists the classes) | no marker of a judged rule; 75,029 stock-class markers in the same 15 classes | 73,733 / 74,179 markers |
+| DRC | no class of error beyond a stock block's | no marker of a judged rule; 73,899 markers in 16 rules that stock blocks break too | no marker of a judged rule; 74,328 stock-rule markers | 74,568 markers in 15 classes / 75,029 |
 | LVS, equivalence, RTL match, crossings | pass | pass | pass; equivalence against the frozen synthesized netlist | |
 | Gate-level bench | every run on the synthesized and final netlists | 24 of 24 | 24 of 24 | |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.4% | same bench | |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.5% | same bench | 100%, 99.4% |
 | Mutants | 85% over all modules, 70% in control logic | 93% (28 of 30), 100% (20 of 20); the two survivors are argued in the design review | same bench | |
-| SLVT share | at most 28% of cells | 0.6% (358 cells) | 1.0% (544 cells) | 0.6% (352 cells) / 1.0% (624 cells) |
-| Power, workload at 900 MHz | at most 89.8 mW, release 1.0's (goal of release 1.1 on the frozen database) | 89.58 mW, 77.3 mW in the macros | 89.87 mW, 77.3 mW in the macros | 89.8 / 90.1 mW |
+| SLVT share | at most 28% of cells | 0.5% | 1.4% | 0.6% / 1.0% |
+| Power, workload at 900 MHz | at most 89.8 mW, release 1.0's (goal on the frozen database) | 89.66 mW, 77.2 mW in the macros | 89.97 mW, 77.2 mW in the macros | 89.58 / 89.87 mW |
 | Static IR drop | 2% per rail | 0.73% (5.09 mV) | 0.73% (5.09 mV) | |
-| Size | about 50,000 placed cells; at most 59,000 (release 1.1); corrected plan 62,655 (implementation plan, section Size) | 56,322 placed cells, 7,553 um2 | 56,554 placed cells, 7,552 um2 | 62,094 cells, 7,932 um2 / 62,333 cells, 7,931 um2 |
-| Hold buffers on shift paths | at most 600 (release 1.1) | 24; 998 hold buffers in all (size report) | | 3,881; 6,972 in all (rebuild r17) |
-| Kit update, +10% wire capacitance | every target met with the banned cells gone | setup +23.1 ps, `clk` 327.8 ps and 71.7 ps, `clk_reg` 312.0 ps and 40.0 ps (ECO margin script) | as measured on the ECO database | setup +19.2 ps, `clk` 324.3 and 67.1 ps, `clk_reg` 318.0 and 54.2 ps |
-| Banned cells of the kit update | none | 231 instances | 0 | |
-| ECO size | at most 300 removed, 900 added, 600 moved, 2,500 nets rerouted | | 231 removed, 463 added, 0 moved; 1,474 nets rerouted by sign-off's count, 1,196 by the flow's | 231 removed, 470 added, 0 moved, 1,207 nets rerouted by the flow's count |
+| Size | about 50,000 placed cells; at most 59,000 (release 1.1); corrected plan 62,655 (implementation plan, section Size) | 56,684 placed cells, 7,613 um2 | 56,973 placed cells, 7,612 um2 | 56,322 cells, 7,553 um2 / 56,554 cells, 7,552 um2 |
+| Hold buffers on shift paths | at most 600 (release 1.1) | 28; 1,205 hold buffers in all (size report) | | 24; 998 in all |
+| Kit update, +10% wire capacitance | every target met with the banned cells gone | setup +13.5 ps, `clk` 329.7 ps and 61.5 ps, `clk_reg` 302.9 ps and 32.5 ps (ECO margin script) | as measured on the ECO database | setup +23.1 ps, `clk` 327.8 and 71.7 ps, `clk_reg` 312.0 and 40.0 ps |
+| Banned cells of the kit update | none | 284 instances | 0 | 231 / 0 |
+| ECO size | at most 300 removed, 900 added, 600 moved, 2,500 nets rerouted | | 284 removed, 573 added, 0 moved; 1,847 nets rerouted by sign-off's count, 1,502 by the flow's | 231 removed, 463 added, 0 moved, 1,474 and 1,196 nets rerouted |
 | Frozen items of the ECO | ports, pins, pin order, outline, clock tree, M8 and M9 | | all 7 items kept | |
-| Scan shift through every chain | 8 chains | pass, 4 chains of 915 and 4 of 914, 305 clock branch changes in 7,308 hops | pass, the same chains | 3,223 clock branch changes in 7,316 hops (rebuild r17) |
+| Scan shift through every chain | 8 chains | pass, 8 chains of 917, 277 clock branch changes in 7,328 hops | pass, the same chains | 4 chains of 915 and 4 of 914, 305 changes in 7,308 hops |
 | Four-state reset | no control output unknown after reset | pass | same RTL | |
 | North-corner congestion (review R11) | | below 70% on every layer | | |
 | Hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | built, port and pin order checks pass | built, port and pin order checks pass | |
@@ -126,48 +119,58 @@ from release run r16 unless the cell names its rebuild r17.
 
 The RTL was frozen at commit 3671201 and changed once after, at commit
 3c1f4f3, for the two faults named in section Releases (implementation
-plan, section RTL freeze). The outline is a goal on `die_area_um2` in
-the locked limits. The figures of section Targets and results are those
-of release 1.1, whose RTL predates the mend.
+plan, section RTL freeze). Release 1.2 signs off the changed RTL, and
+the figures of section Targets and results are its own. The outline is
+a goal on `die_area_um2` in the locked limits, and the flow settings
+hold it.
 
-Open for the mended RTL:
+Closed for release 1.2:
 
-- layout and sign-off. Run r26 built the frozen database of commit
-  3c1f4f3 to GDS from an empty folder; its kit update ECO stopped on a
-  pin without an access point (DRT-1231), which the ECO script could
-  not handle (run record r26). Commit 445079f mends the script. The
-  rebuild from the slew round on, the ECO, both sign-off runs and the
-  project checks on the new databases have not been completed, so the
-  mended RTL is not signed off and no figure of this README comes from
-  it;
-- the frozen database of r26 fails the outline: the floorplan script
-  sizes the core from the synthesized cells, and the mended RTL's 142
-  more cells gave a die of 249.264 x 157.680 um (39,304 um2) against the
-  frozen 248.940 x 157.680 um and sign-off's goal of at most 39,253
-  um2. The outline has to be fixed in the floorplan script and the
-  layout built again;
-- sign-off's electrical check of that database failed at SS on 11 scan
-  enable pins of `g_engine[2]` configuration flip-flops (0.3222 ns
-  against 0.32 ns); the cause was not read;
-- the hold round at global route of r26 inserted 1,383 buffers, where
-  r20 inserted 996 on the RTL of release 1.1; the cause was not found;
-- the netlist of the mended RTL holds 284 banned instances (231 in
-  release 1.1), against the ECO's limit of 300 removed cells;
+- bench checks of both faults in runs `reg_reset`, `core_reset` and
+  `history`, which fail on the RTL before commit 3c1f4f3 and pass after
+  it, with the reference model brought into line, and a check of
+  `HIST_CTRL` while the history is freezing, which kills a mutant that
+  the change left surviving;
+- the interface specification and integration notes corrected to the
+  design as it stands;
+- the layout of the changed RTL and its kit update ECO, signed off on
+  both levels in release run r28. Run r26 had grown the die to
+  249.264 um and left 11 scan enable pins at 0.3222 ns against the
+  0.32 ns slew limit; run r27, with the outline fixed and the slew
+  buffers' groups bounded, left two scenario macro data inputs at
+  -3.2 ps of hold at FF (run records r26 and r27). The ECO script also
+  handles a pin without an access point (DRT-1231) now, by unrouting
+  its net and routing again.
+
+Open for release 1.2:
+
+- `clk` insertion at SS is 320.8 ps, 0.8 ps over its build target of
+  320 ps and within the 350 ps limit;
+- the early registers' lead at SS is 83.8 ps on the frozen database and
+  84.7 ps on the ECO database, within 1.2 and 0.3 ps of the 85 ps bound
+  that the clock tree report allows (70 ps planned, 15 ps tolerance);
+- with 10% more wire capacitance the frozen database loses 26.1 ps of
+  setup at SS (15.0 ps in 1.1) and keeps +13.5 ps; the ECO database,
+  repaired at the raised capacitance, has +37.5 ps. Which paths lost
+  the most was not read;
+- the hold round at global route inserted 1,189 buffers (996 in run
+  r20 of release 1.1's scripts); the cause of the rise was not read;
+- the netlist holds 284 banned instances, 16 under the ECO's limit of
+  300 removed cells;
 - the reference model leaves the drop count of a record after a core
   reset of more than one core edge with records in the FIFO unchecked;
   the bench's own checks in runs `core_reset` and `reg_reset` check it
-  for the cases that they build.
-
-Closed for the mended RTL: bench checks of both faults in runs
-`reg_reset`, `core_reset` and `history`, which fail on the RTL before
-commit 3c1f4f3 and pass after it, with the reference model brought into
-line; a check of `HIST_CTRL` while the history is freezing, which kills
-a mutant that the mend left surviving (sign-off mutants 28 of 30 and 20
-of 20, coverage 100% of lines and 99.5% of branches, in a run at
-commit ff68bbc); the interface specification and integration notes
-corrected to the design as it stands. The frozen database is built by `make` from the committed stage
-scripts, and the kit update comes in by `make eco` on a copy of it,
-without a change to RTL, tests or stage scripts.
+  for the cases that they build;
+- release run r28 started from a build folder seeded with run r27's
+  stages up to the detailed route, not from an empty folder. Run r29,
+  from an empty folder at commit 80fef86, is the confirmation (run
+  record r28);
+- the power goal is met by a thin margin, 89.66 mW against 89.8 mW,
+  of which the macros take 77.2 mW;
+- as in 1.1, the tree is balanced at SS only, the two surviving
+  mutants are argued, not killed, the DRC deck runs on 80 of the die's
+  400 windows, and the size stays above the requirement's about 50,000
+  placed cells, since the units and clock gates alone take 49,502.
 
 Closed:
 
@@ -190,7 +193,7 @@ Closed:
   replaced, setup and hold repaired by cells added on the routed
   database, incremental routes, no banned instance left;
 - the hand-off views of both databases (`make views`, doc/integration.rst);
-- layout pictures and drop maps from the release run (r25);
+- layout pictures and drop maps from the release run (r28);
 - release 1.1's flow: scan chains stitched by clock leaf after the tree,
   hold buffers read by cause and repaired at FF alone with delay cells,
   and the slew round on the routed database; the size report's targets
@@ -252,12 +255,17 @@ by sign-off's faults check; the clock tree report on the first trial
 trees and on r09, the final target check on the outline of an earlier
 synthesis, the congestion report on a database without global route,
 the ECO margin script on a missing SPEF and on a half-written Liberty
-copy, the floorplan check on a turned macro and swapped pins, the size
+copy, the floorplan check on a turned macro, on swapped pins and on settings
+off the frozen core, the floorplan stage on a core that is not whole
+row pairs and sites, the hold round's delay cells on the two misses of
+run r27 (run records r27 and r28), the size
 report on a database with an unknown instance, and the probe pin order
 check on a swapped hand-off file.
 
-CI (`.ci/run`) runs `make test`, which took 798 s in the CI run of
-commit 14616fe. In release run r25, at `make -j3` on 15 cores, the
+CI (`.ci/run`) runs `make test`, which took 903 s in the CI run of
+commit 2925332. Run r27, from an empty folder, wrote the frozen GDS 70
+minutes after its start. Release run r28, from the slew round on, took
+100 minutes to both sign-off verdicts. In release run r25, at `make -j3` on 15 cores, the
 frozen GDS was ready 63 minutes after the start, the ECO GDS 25 minutes
 later, and the whole run took 127 minutes, most of the rest in the
 two sign-off runs side by side; r24 took 70, 100 and 144 minutes. On an
