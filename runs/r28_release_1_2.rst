@@ -16,9 +16,22 @@ ORFS and kit update folders. Commit 80fef86 changes ``eco_route.tcl``,
 ``finish.tcl`` and the Makefile, so the stamps redid the slew round and
 every stage after it. The slew round and both threshold swap stages
 came out byte-identical to r27's (SHA-256 of ``5_2_slew.odb`` and
-``5_3_vt_hold.odb``). Run r29, started at 18:28 from a clean checkout of
-80fef86 and an empty folder, repeats the whole build as a check of this
-shortcut.
+``5_3_vt_hold.odb``).
+
+Run r29 repeated the whole build as a check of this shortcut: ``make -k
+-j3 signoff`` from a clean checkout of 80fef86 and an empty folder,
+started at 18:28:56. Its synthesized netlist and final netlist are
+byte-identical to r28's. Its databases match r28's up to the tree
+(``4_cts.odb``) and differ in their bytes from the global route on
+(``5_1_grt.odb`` is 4 bytes longer), while the global route log, the
+final summary report and the netlists agree; the cause was not read.
+The sign-off of its frozen database ended::
+
+    SIGNOFF PASS tae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and each of its 93 figures equals r28's but the RTL simulation time
+(3.84 s against 2.84 s). The ECO sign-off of r29 had not ended when
+this record was written.
 
 Hold round on the routed database
 =================================

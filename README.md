@@ -162,9 +162,14 @@ Open for release 1.2:
   the bench's own checks in runs `core_reset` and `reg_reset` check it
   for the cases that they build;
 - release run r28 started from a build folder seeded with run r27's
-  stages up to the detailed route, not from an empty folder. Run r29,
-  from an empty folder at commit 80fef86, is the confirmation (run
-  record r28);
+  stages up to the detailed route, not from an empty folder. Run r29
+  rebuilt commit 80fef86 from a clean checkout and an empty folder with
+  `make -k -j3 signoff`: its synthesized and final netlists are
+  byte-identical to r28's, and its frozen database gave SIGNOFF PASS
+  with `--release` and every sign-off figure equal to r28's but the RTL
+  simulation time. Its databases differ from r28's in their bytes from
+  the global route on, which r24 and r25 did not; why was not read. The
+  ECO sign-off of r29 had not ended at this landing (run record r28);
 - the power goal is met by a thin margin, 89.66 mW against 89.8 mW,
   of which the macros take 77.2 mW;
 - as in 1.1, the tree is balanced at SS only, the two surviving
