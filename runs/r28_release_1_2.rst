@@ -30,8 +30,12 @@ The sign-off of its frozen database ended::
     SIGNOFF PASS tae: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 and each of its 93 figures equals r28's but the RTL simulation time
-(3.84 s against 2.84 s). The ECO sign-off of r29 had not ended when
-this record was written.
+(3.84 s against 2.84 s). The sign-off of its ECO database ended::
+
+    SIGNOFF PASS tae_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+with every figure equal to r28's but the RTL simulation time. The make
+run had not ended when this record was written.
 
 Hold round on the routed database
 =================================

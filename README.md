@@ -168,8 +168,9 @@ Open for release 1.2:
   byte-identical to r28's, and its frozen database gave SIGNOFF PASS
   with `--release` and every sign-off figure equal to r28's but the RTL
   simulation time. Its databases differ from r28's in their bytes from
-  the global route on, which r24 and r25 did not; why was not read. The
-  ECO sign-off of r29 had not ended at this landing (run record r28);
+  the global route on, which r24 and r25 did not; why was not read. Its
+  ECO database gave SIGNOFF PASS with `--release` too, with every
+  figure equal to r28's but the RTL simulation time (run record r28);
 - the power goal is met by a thin margin, 89.66 mW against 89.8 mW,
   of which the macros take 77.2 mW;
 - as in 1.1, the tree is balanced at SS only, the two surviving
