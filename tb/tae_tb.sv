@@ -1497,7 +1497,7 @@ module tae_tb;
     bit [127:0] records [$];
     longint     first;
 
-    cycle_limit = 100000;
+    cycle_limit = 160000;
     power_up();
     write_scenario(1, event_program());
     load_scenario(1);
@@ -1593,6 +1593,33 @@ module tae_tb;
     schedule_word(cycle + 2, event_word(8'h02, 8'h00), 1'b1);
     read_record(record);
     expect_value("saturated drop count", record_field(record, REC_DROPPED, 16), 65535);
+
+    // The long overflow again, then a core reset with the FIFO full: the
+    // 128 records that it flushes join the saturated count, which stays
+    // at 65,535 instead of wrapping to 127
+    field0_hold   = 1'b1;
+    valid_percent = 100;
+    wait_ticks(65800);
+    read_register(ADDR_STATUS, value);
+    expect_value("STATUS occupancy before the core reset at the saturated count", value[15:8], 128);
+    valid_percent = 0;
+    field0_hold   = 1'b0;
+    wait_ticks(20);
+    rst_n = 1'b0;
+    wait_ticks(6);
+    rst_n = 1'b1;
+    while (model.core_in_reset())
+      wait_ticks(1);
+    read_register(ADDR_STATUS, value);
+    expect_value("STATUS occupancy after the core reset at the saturated count", value[15:8], 0);
+    write_register(ADDR_LOAD, 32'd1);
+    wait_ticks(20);
+    collect_records(records);
+    if (records.size() != 1 || !records[0][REC_LOAD])
+      bench_fail("expected one load record after the core reset at the saturated count");
+    else
+      expect_value("saturated drop count with 128 records flushed by the core reset",
+                   record_field(records[0], REC_DROPPED, 16), 65535);
   endtask
 
   // ----------------------------------------------------------------
