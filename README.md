@@ -99,7 +99,7 @@ from release run r25.
 | DRC | no class of error beyond a stock block's | no marker of a judged rule; 73,899 markers in 16 rules that stock blocks break too | no marker of a judged rule; 74,328 stock-rule markers | 74,568 markers in 15 classes / 75,029 |
 | LVS, equivalence, RTL match, crossings | pass | pass | pass; equivalence against the frozen synthesized netlist | |
 | Gate-level bench | every run on the synthesized and final netlists | 24 of 24 | 24 of 24 | |
-| Coverage | 90% of lines and branches | lines 100%, branches 99.5% | same bench | 100%, 99.4% |
+| Coverage | 90% of lines and branches | lines 100%, branches 99.5%; branches 100% (186 of 186) with the bench of commit 9058611 (section Status) | same bench | 100%, 99.4% |
 | Mutants | 85% over all modules, 70% in control logic | 93% (28 of 30), 100% (20 of 20); the two survivors are argued in the design review | same bench | |
 | SLVT share | at most 28% of cells | 0.5% | 1.4% | 0.6% / 1.0% |
 | Power, workload at 900 MHz | at most 89.8 mW, release 1.0's (goal on the frozen database) | 89.66 mW, 77.2 mW in the macros | 89.97 mW, 77.2 mW in the macros | 89.58 / 89.87 mW |
@@ -123,6 +123,21 @@ plan, section RTL freeze). Release 1.2 signs off the changed RTL, and
 the figures of section Targets and results are its own. The outline is
 a goal on `die_area_um2` in the locked limits, and the flow settings
 hold it.
+
+After release 1.2, commit 9058611 adds a check to bench run `fifo`
+and changes no RTL: the drop count is driven to its saturation at
+65,535 by 65,800 samples with the FIFO full, a core reset then flushes
+the 128 records in the FIFO, and the load record after the reset must
+carry 65,535. This reaches the saturation of the sum of the drop count
+and the records that a reset flushes (`count_kept` in the event FIFO),
+which no run reached before: with that saturation tested on bit 17 of
+the 17-bit sum instead of bit 16, every run of the bench before the
+check passed, and run `fifo` now fails with a count of 127. A sign-off
+run of lock, design, bench, coverage and mutants at commit 9058611
+passed: all 12 runs in 3.8 s of simulation, lines 100% (468 of 468),
+branches 100% (186 of 186; the branch left before was this
+saturation), and mutants 28 of 30 and 20 of 20, with the same two
+survivors.
 
 Closed for release 1.2:
 
@@ -159,8 +174,8 @@ Open for release 1.2:
   300 removed cells;
 - the reference model leaves the drop count of a record after a core
   reset of more than one core edge with records in the FIFO unchecked;
-  the bench's own checks in runs `core_reset` and `reg_reset` check it
-  for the cases that they build;
+  the bench's own checks in runs `core_reset`, `reg_reset` and `fifo`
+  check it for the cases that they build;
 - release run r28 started from a build folder seeded with run r27's
   stages up to the detailed route, not from an empty folder. Run r29
   rebuilt commit 80fef86 from a clean checkout and an empty folder with
