@@ -124,20 +124,20 @@ the figures of section Targets and results are its own. The outline is
 a goal on `die_area_um2` in the locked limits, and the flow settings
 hold it.
 
-After release 1.2, commit 9058611 adds a check to bench run `fifo`
-and changes no RTL: the drop count is driven to its saturation at
-65,535 by 65,800 samples with the FIFO full, a core reset then flushes
-the 128 records in the FIFO, and the load record after the reset must
-carry 65,535. This reaches the saturation of the sum of the drop count
-and the records that a reset flushes (`count_kept` in the event FIFO),
-which no run reached before: with that saturation tested on bit 17 of
-the 17-bit sum instead of bit 16, every run of the bench before the
-check passed, and run `fifo` now fails with a count of 127. A sign-off
-run of lock, design, bench, coverage and mutants at commit 9058611
-passed: all 12 runs in 3.8 s of simulation, lines 100% (468 of 468),
-branches 100% (186 of 186; the branch left before was this
-saturation), and mutants 28 of 30 and 20 of 20, with the same two
-survivors.
+Bench run `fifo` also checks the saturation of the sum of the drop
+count and the records that a core reset flushes (`count_kept` in the
+event FIFO), since commit 9058611, after release 1.2; no RTL changed.
+65,800 samples with the FIFO full drive the drop count to 65,535, a
+core reset flushes the 128 records in the FIFO, and the load record
+after the reset must carry 65,535. With that saturation tested on bit
+17 of the 17-bit sum instead of bit 16, run `fifo` fails with a count
+of 127 (sign-off run of lock, design and bench on commit df7a5c8 with
+that one line changed). The sign-off run of lock, design, bench,
+coverage and mutants that `make test` makes at commit df7a5c8, which
+holds the same bench and RTL as 9058611, passed, in a local run of
+`.ci/run` on a clean checkout: all 12 runs in 4.1 s of simulation,
+lines 100% (468 of 468), branches 100% (186 of 186), and mutants 28 of
+30 and 20 of 20, with the same two survivors as release 1.2.
 
 Closed for release 1.2:
 
@@ -283,8 +283,9 @@ run r27 (run records r27 and r28), the size
 report on a database with an unknown instance, and the probe pin order
 check on a swapped hand-off file.
 
-CI (`.ci/run`) runs `make test`, which took 903 s in the CI run of
-commit 2925332. Run r27, from an empty folder, wrote the frozen GDS 70
+CI (`.ci/run`) runs `make test`, which took 959 s in a local run of
+`.ci/run` on a clean checkout of commit df7a5c8, with release run r30
+sharing the machine. Run r27, from an empty folder, wrote the frozen GDS 70
 minutes after its start. Release run r28, from the slew round on, took
 100 minutes to both sign-off verdicts. In release run r25, at `make -j3` on 15 cores, the
 frozen GDS was ready 63 minutes after the start, the ECO GDS 25 minutes
