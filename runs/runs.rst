@@ -44,6 +44,8 @@ r27 ff83047 6       GDS        +39.6    0        -3.2       none     0        7,
 r28 80fef86 6       GDS        +39.6    0        +5.7       none     0        7,613           320.8          58.7      0.73%
 r28 80fef86 6       ECO        +37.5    0        +5.1       none     0        7,612           329.7          61.5      0.73%
 r29 80fef86 6       GDS        +39.6    0        +5.7       none     0        7,613           320.8          58.7      0.73%
+r30 df7a5c8 6       GDS        +39.6    0        +5.7       none     0        7,613           320.8          58.7      0.73%
+r30 df7a5c8 6       ECO        +37.5    0        +5.1       none     0        7,612           329.7          61.5      0.73%
 === ======= ======= ========== ======== ======== ========== ======== ======== =============== ============== ========= =======
 
 Slack is at SS for setup and at FF for hold. Insertion and skew are those

@@ -137,7 +137,14 @@ coverage and mutants that `make test` makes at commit df7a5c8, which
 holds the same bench and RTL as 9058611, passed, in a local run of
 `.ci/run` on a clean checkout: all 12 runs in 4.1 s of simulation,
 lines 100% (468 of 468), branches 100% (186 of 186), and mutants 28 of
-30 and 20 of 20, with the same two survivors as release 1.2.
+30 and 20 of 20, with the same two survivors as release 1.2. Run r30,
+`make -k -j3 signoff` at commit df7a5c8 from a clean checkout and an
+empty folder, ended with exit status 0 and SIGNOFF PASS with
+`--release` on both levels; its gate-level bench passed 24 of 24 on
+each level, run `fifo` included on the synthesized and final netlists,
+and its sign-off figures of timing, cells, power, drop, DRC and clock
+tree equal release run r28's (run record r30). Release 1.2 stays commit
+80fef86; no release was made from r30.
 
 Closed for release 1.2:
 
